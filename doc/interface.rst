@@ -1,0 +1,328 @@
+Sillimanite-TPD decoder interface
+=================================
+
+This document gives what is seen at the ports and registers of the decoder,
+fully enough to verify it from. The arithmetic, the schedule and the numbers it
+uses are in the specification (*Sillimanite-TPD decoder specification*).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - width
+     - direction
+     - function
+   * - west
+     - ``llr_valid``
+     - 1
+     - in
+     - beat valid
+   * - west
+     - ``llr_start``
+     - 1
+     - in
+     - first beat of a block, qualified by ``llr_valid``
+   * - west
+     - ``llr_data``
+     - 32
+     - in
+     - eight LLRs, LLR ``j`` in bits ``4j + 3`` to ``4j``
+   * - east
+     - ``dec_valid``
+     - 1
+     - out
+     - beat valid
+   * - east
+     - ``dec_start``
+     - 1
+     - out
+     - first beat of a block
+   * - east
+     - ``dec_data``
+     - 8
+     - out
+     - eight decisions, bit ``j`` for column ``j``
+   * - north
+     - ``pclk``, ``presetn``
+     - 1 each
+     - in
+     - APB clock and active-low reset
+   * - north
+     - ``apb_addr``
+     - 12
+     - in
+     - byte address
+   * - north
+     - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - 1 each
+     - in
+     - APB3 control
+   * - north
+     - ``apb_wdata``
+     - 32
+     - in
+     - write data
+   * - north
+     - ``apb_rdata``
+     - 32
+     - out
+     - read data
+   * - north
+     - ``apb_ready``, ``apb_slverr``
+     - 1 each
+     - out
+     - APB3 completion and error
+   * - north
+     - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - scan shift enable and test mode, 0 in functional use
+   * - north
+     - ``scan_in``
+     - 12
+     - in
+     - scan chain inputs
+   * - north
+     - ``scan_out``
+     - 12
+     - out
+     - scan chain outputs
+   * - south
+     - ``clk``, ``rst_n``
+     - 1 each
+     - in
+     - core clock and active-low reset
+
+Every input is sampled at the rising edge of its clock (``pclk`` for the APB
+ports and ``presetn``, ``clk`` for the rest), and every output changes only
+after a rising edge of its clock. ``scan_out`` is 0 in functional use, and is
+connected to the chains by scan insertion.
+
+LLR input
+---------
+
+A block is 512 beats on consecutive cycles with ``llr_valid`` at 1. Beat 0 has
+``llr_start`` at 1 and the others 0. Beats follow tile order: beat ``n`` is row
+``i = n mod 8`` of tile ``(r, c)`` with ``r = n div 64`` and ``c = (n div 8)
+mod 8``, and its LLR ``j`` belongs to block position ``(8r + i, 8c + j)``. An
+LLR of -8 is read as -7.
+
+A new block may start on any cycle after the previous block's beat 511,
+including the very next one. On average at the stated load, blocks arrive every
+520 cycles, and no alignment is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case at the input
+     - outcome
+   * - ``llr_valid`` with ``llr_start`` while no block is loading
+     - beat 0 of a new block
+   * - ``llr_valid`` with ``llr_start`` during beats 1 to 511
+     - the loading block is dropped, and this beat is beat 0 of a new block
+   * - a cycle without ``llr_valid`` before beat 511
+     - the loading block is dropped, and the beats after it are ignored until
+       the next start
+   * - ``llr_valid`` without ``llr_start`` while no block is loading
+     - ignored
+   * - ``llr_start`` without ``llr_valid``
+     - ignored
+   * - beats while the core reset is asserted
+     - ignored
+
+A dropped block adds one to DROPPED_BLOCKS, produces no output and leaves the
+blocks before and after it unchanged.
+
+Decision output
+---------------
+
+A decoded block leaves as 512 beats on consecutive cycles with ``dec_valid`` at
+1, in the same tile order as the input, with ``dec_start`` on beat 0. Bit ``j``
+of beat ``n`` is the decision of block position ``(8r + i, 8c + j)``.
+``dec_start`` is sampled at 1 exactly 1,600 rising edges after the edge that
+sampled the block's ``llr_start``, for every block, whatever the gaps between
+blocks. Blocks leave in the order they came. While ``dec_valid`` is 0,
+``dec_start`` and ``dec_data`` are 0.
+
+The decisions are bit-exact with the reference model under the table set that
+was in force at the block's decode start (512 to 575 cycles after its beat 0).
+
+Core reset
+----------
+
+``rst_n`` is asynchronous at its falling edge and synchronized at its rising
+edge. From the first rising edge of ``clk`` that samples ``rst_n`` at 0 until
+the reset ends, the core drops every block in flight, drives ``dec_valid``,
+``dec_start`` and ``dec_data`` to 0, clears the four counters, and returns its
+tables to the defaults. If the first edge that samples ``rst_n`` at 1 is edge
+``k``, the core accepts a beat from edge ``k + 3`` on. A block whose beats span
+the reset is lost and is not counted as dropped.
+
+When the core reset ends, the register file sends the committed table set to
+the core again. The first block after the reset has its decode start at least
+512 cycles later, so it decodes with the committed set.
+
+APB reset
+---------
+
+``presetn`` is handled as ``rst_n`` but in the ``pclk`` domain. While it holds
+the register file in reset, ``apb_ready`` is 0 and no transfer completes. If the
+first ``pclk`` edge that samples ``presetn`` at 1 is edge ``k``, a setup phase
+sampled at edge ``k + 3`` or later is served. An APB reset returns the staging
+registers and the status to their defaults, leaves the committed set and the
+core's tables as they are, and leaves decoding untouched.
+
+APB transfers
+-------------
+
+The register file is an APB3 completer. A transfer has a setup phase
+(``apb_sel`` at 1, ``apb_enable`` at 0) and an access phase (both at 1) that
+lasts until ``apb_ready`` is 1. ``apb_rdata`` and ``apb_slverr`` are valid in
+the access cycle with ``apb_ready`` at 1, and ``apb_rdata`` is 0 in every other
+cycle and for writes. Every access completes in its first access cycle except a
+counter read, which waits for the counter snapshot.
+
+An access to an address that is not in the map, a write to a read-only
+register, and an access with ``apb_addr[1:0]`` not 0 complete with
+``apb_slverr`` at 1 and change nothing; a read returns 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ALPHA_LOW
+     - read-write
+     - 0x06060404 after the first reset
+     - staging ``alpha[h]`` for ``h`` 0 to 3, in bits ``8h + 4`` to ``8h``
+   * - 0x004
+     - ALPHA_HIGH
+     - read-write
+     - 0x08080808
+     - staging ``alpha[h]`` for ``h`` 4 to 7, in bits ``8(h - 4) + 4`` to
+       ``8(h - 4)``
+   * - 0x008
+     - BETA
+     - read-write
+     - 0x55443322
+     - staging ``beta[h]`` in bits ``4h + 2`` to ``4h``
+   * - 0x00C
+     - COMMIT
+     - read-write
+     - 0
+     - write 1 to bit 0 to commit the staging set; reads bit 0 as busy
+   * - 0x010
+     - STATUS
+     - read-only
+     - 0
+     - bit 0 commit busy, bit 1 core reset active
+   * - 0x014
+     - COMMIT_BLOCK
+     - read-only
+     - 0
+     - number of the first block decoded with the last committed set
+   * - 0x020
+     - CORRECTED_BITS
+     - read-only
+     - 0
+     - corrected-bit counter
+   * - 0x024
+     - EMPTY_LISTS
+     - read-only
+     - 0
+     - empty-list counter
+   * - 0x028
+     - DROPPED_BLOCKS
+     - read-only
+     - 0
+     - dropped-block counter
+   * - 0x02C
+     - DECODED_BLOCKS
+     - read-only
+     - 0
+     - decoded-block counter
+
+Unused bits read as 0 and are ignored on writes. The staging registers reset to
+the default tables at every APB reset.
+
+Tables and commit
+~~~~~~~~~~~~~~~~~
+
+Writes to ALPHA_LOW, ALPHA_HIGH and BETA change only the staging set. A write
+of 1 to COMMIT bit 0 copies the staging set to the committed set and sends it
+to the core. Busy (COMMIT bit 0 and STATUS bit 0) reads 1 from the cycle after
+the commit write until the core holds the set. The core takes the set between
+two decode starts, and COMMIT_BLOCK then gives the number of the first block
+decoded with it, counting decode starts from 0 after the core reset. Every
+block with that number or higher decodes with the new set, until the next
+commit. A write of 0 to COMMIT bit 0 does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a commit while busy
+     - completes with ``apb_slverr`` at 1 and is not taken
+   * - a commit during a core reset
+     - completes with ``apb_slverr`` at 1 and is not taken
+   * - a staging write while busy
+     - taken; it changes only the staging set, not the set being sent
+   * - a commit with two blocks in flight
+     - those blocks keep the set they started with; the first block whose
+       decode start follows the core's take uses the new set
+   * - a core reset alone after a commit
+     - the committed set is sent again when the reset ends, and later blocks
+       decode with it
+   * - a core reset alone after staging writes without a commit
+     - the committed set, not the staging one, is sent again
+   * - an APB reset alone
+     - staging registers and status go to defaults; the committed set and the
+       core's tables stay, and decoding goes on
+   * - an APB reset alone, then a core reset alone
+     - the committed set from before the APB reset is sent again
+
+Counters
+~~~~~~~~
+
+A read of a counter register sends a snapshot request to the core, which copies
+that counter and answers. ``apb_ready`` stays 0 until the answer arrives, about
+three ``pclk`` cycles. A counter that increments in the cycle of the copy
+gives either value; the order is free. Counter writes are ignored with
+``apb_slverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a counter read while the core reset is asserted (STATUS bit 1)
+     - completes in its first access cycle with ``apb_slverr`` at 1 and
+       ``apb_rdata`` 0
+   * - a core reset that starts while a counter read waits
+     - the read completes with ``apb_slverr`` at 1 and ``apb_rdata`` 0 within
+       four ``pclk`` cycles of the reset reaching the pclk domain
+   * - a counter read in the first cycle after the core reset ends
+     - served normally; the counters read 0
+   * - an APB reset during a counter read
+     - the transfer is abandoned; the next transfer after the APB reset is
+       served normally
+
+Scan
+----
+
+In mode shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz. Every flop is on one of 12 chains from ``scan_in[k]`` to
+``scan_out[k]``, of at most 1,000 flops each. ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens every clock gate.
