@@ -221,6 +221,13 @@ LIST_DEPTH
 not depend on it. Its value is set from the first full synthesis so that the
 block comes nearest 50,000 cells, and the run record gives both counts.
 
+No word accepts more than four patterns. Two accepted patterns differ by a
+codeword that lies within the eight ranked positions, so they differ in at
+least four of them, and an exhaustive search of the pattern table finds no
+family of five such patterns (the largest are {1 8, 2 7, 3 6, 4 5} and
+{1 2 6, 1 3 5, 2 3 4} with 7 or 8). Depths 5 and 6 therefore decode exactly as
+depth 4 and only add area, so the choice is between 3 and 4.
+
 Schedule
 --------
 
@@ -605,7 +612,50 @@ The reference model and its vector generator write test cases to
    * - ``NAME.dec.hex``
      - 512 lines of 2 hex digits per block, the expected dec_data beats
    * - ``NAME.count.hex``
-     - one line per block of 8 hex digits each: corrected bits and empty lists
-       of that block, as two words on separate lines
+     - two lines of 8 hex digits per block: the block's corrected bits, then
+       its empty lists
    * - ``NAME.table.hex``
      - 16 lines: ``alpha[0..7]`` then ``beta[0..7]``, 2 hex digits each
+
+The generator (``model/generate.py``) writes every case from a fixed seed, so a
+second run reproduces the files exactly. Channel LLRs are ``sat4(round(0.5 *
+2y / sigma^2))`` of BPSK over AWGN at the code rate 3249/4096. Payload bit
+``k`` sits at row ``P[k div 57]`` and column ``P[k mod 57]``, where ``P`` lists
+the 57 payload positions in ascending order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - blocks
+     - tables
+     - list depth
+   * - ``awgn``
+     - 16, two each at Eb/N0 3.0 to 5.0 dB
+     - defaults
+     - 4
+   * - ``awgn_s1``
+     - the same 16
+     - ``alpha`` all 8, ``beta`` all 7
+     - 4
+   * - ``awgn_d3``, ``awgn_d5``, ``awgn_d6``
+     - the same 16
+     - defaults
+     - 3, 5, 6
+   * - ``directed``
+     - 6: all zero, saturated with -8 codes, equal reliabilities, four-entry
+       lists with metric ties, empty lists, all-zero LLRs
+     - defaults
+     - 4
+   * - ``directed_d3``, ``directed_d5``, ``directed_d6``
+     - the same 6
+     - defaults
+     - 3, 5, 6
+   * - ``directed_sat``
+     - 1, a-priori saturation
+     - ``alpha`` all 31, ``beta`` all 7
+     - 4
+   * - ``directed_round``
+     - 1, rounding ties of both signs
+     - ``alpha`` all 4, ``beta`` all 3
+     - 4
