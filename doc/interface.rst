@@ -99,8 +99,9 @@ Ports
 
 Every input is sampled at the rising edge of its clock (``pclk`` for the APB
 ports and ``presetn``, ``clk`` for the rest), and every output changes only
-after a rising edge of its clock. ``scan_out`` is 0 in functional use, and is
-connected to the chains by scan insertion.
+after a rising edge of its clock. In the RTL ``scan_out`` is 0. Scan insertion
+connects it to the last flop of each chain, so in the netlist it follows that
+flop in every mode and has no functional meaning.
 
 LLR input
 ---------
@@ -154,13 +155,15 @@ was in force at the block's decode start (512 to 575 cycles after its beat 0).
 Core reset
 ----------
 
-``rst_n`` is asynchronous at its falling edge and synchronized at its rising
-edge. From the first rising edge of ``clk`` that samples ``rst_n`` at 0 until
-the reset ends, the core drops every block in flight, drives ``dec_valid``,
-``dec_start`` and ``dec_data`` to 0, clears the four counters, and returns its
-tables to the defaults. If the first edge that samples ``rst_n`` at 1 is edge
-``k``, the core accepts a beat from edge ``k + 3`` on. A block whose beats span
-the reset is lost and is not counted as dropped.
+``rst_n`` is captured asynchronously and then passes two stages of ``clk``,
+so it takes effect and ends on clock edges. If the first rising edge of ``clk``
+that samples ``rst_n`` at 0 is edge ``j``, the core is in reset from edge
+``j + 2``: it drops every block in flight, clears the four counters and returns
+its tables to the defaults, and ``dec_valid``, ``dec_start`` and ``dec_data``
+are 0 at every edge from ``j + 3`` until the next block leaves. If the first
+edge that samples ``rst_n`` at 1 again is edge ``k``, the core accepts a beat
+from edge ``k + 3`` on. A block whose beats span the reset is lost and is not
+counted as dropped.
 
 When the core reset ends, the register file sends the committed table set to
 the core again. The first block after the reset has its decode start at least
@@ -169,10 +172,12 @@ the core again. The first block after the reset has its decode start at least
 APB reset
 ---------
 
-``presetn`` is handled as ``rst_n`` but in the ``pclk`` domain. While it holds
-the register file in reset, ``apb_ready`` is 0 and no transfer completes. If the
-first ``pclk`` edge that samples ``presetn`` at 1 is edge ``k``, a setup phase
-sampled at edge ``k + 3`` or later is served. An APB reset returns the staging
+``presetn`` is handled as ``rst_n`` but in the ``pclk`` domain. If the first
+``pclk`` edge that samples ``presetn`` at 0 is edge ``j``, a transfer that is
+still open at edge ``j + 2`` is abandoned, and ``apb_ready`` is 0 at every edge
+from ``j + 3`` while the register file is in reset. If the first ``pclk`` edge
+that samples ``presetn`` at 1 is edge ``k``, a setup phase sampled at edge
+``k + 3`` or later is served. An APB reset returns the staging
 registers and the status to their defaults, leaves the committed set and the
 core's tables as they are, and leaves decoding untouched.
 
@@ -183,7 +188,7 @@ The register file is an APB3 completer. A transfer has a setup phase
 (``apb_sel`` at 1, ``apb_enable`` at 0) and an access phase (both at 1) that
 lasts until ``apb_ready`` is 1. ``apb_rdata`` and ``apb_slverr`` are valid in
 the access cycle with ``apb_ready`` at 1, and ``apb_rdata`` is 0 in every other
-cycle and for writes. Every access completes in its first access cycle except a
+cycle and for writes. Outside an access phase ``apb_ready`` has no meaning. Every access completes in its first access cycle except a
 counter read, which waits for the counter snapshot.
 
 An access to an address that is not in the map, a write to a read-only
@@ -261,8 +266,10 @@ Tables and commit
 
 Writes to ALPHA_LOW, ALPHA_HIGH and BETA change only the staging set. A write
 of 1 to COMMIT bit 0 copies the staging set to the committed set and sends it
-to the core. Busy (COMMIT bit 0 and STATUS bit 0) reads 1 from the cycle after
-the commit write until the core holds the set. The core takes the set between
+to the core. Busy (COMMIT bit 0 and STATUS bit 0) reads 1 while the core does
+not hold the committed set: from the cycle after the commit write until the core
+takes the set, and from the start of a core reset, as the pclk domain sees it
+(STATUS bit 1), until the core has taken the set sent again after the reset. The core takes the set between
 two decode starts, and COMMIT_BLOCK then gives the number of the first block
 decoded with it, counting decode starts from 0 after the core reset. Every
 block with that number or higher decodes with the new set, until the next
@@ -312,7 +319,9 @@ gives either value; the order is free. Counter writes are ignored with
        ``apb_rdata`` 0
    * - a core reset that starts while a counter read waits
      - the read completes with ``apb_slverr`` at 1 and ``apb_rdata`` 0 within
-       four ``pclk`` cycles of the reset reaching the pclk domain
+       four ``pclk`` edges of the first one that samples ``rst_n`` at 0; if the
+       core's answer was already on its way, the read may instead complete
+       normally, and which of the two happens is free
    * - a counter read in the first cycle after the core reset ends
      - served normally; the counters read 0
    * - an APB reset during a counter read
