@@ -24,7 +24,7 @@ bench run (``+test=NAME``) or the flow run that exercises the fix.
      - serious
      - The output buffer is read at the fixed offset ``R_out`` after the decode
        start, and the front end reads the lower tile of each bank's pair first.
-       The margins are 19 cycles before the first read and 40 cycles before the
+       The margins are 25 cycles before the first read and 34 cycles before the
        next block's first write.
      - workload, gaps; RTL assertions on the output buffer hazards
    * - R2

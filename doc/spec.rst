@@ -239,7 +239,8 @@ Input and decode start
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A block arrives as 512 beats on consecutive cycles. Beat 0 carries
-``llr_start``. Let ``F`` be the cycle of beat 0. The block's decode start ``D``
+``llr_start``. Let ``F`` be the cycle in which beat 0 is in the input register,
+one cycle after the port sampled it. The block's decode start ``D``
 is the first slot boundary at or after ``F + S0`` with ``S0 = 512``, so that
 ``D = F + 512 + J`` with ``J`` from 0 to 63. Because ``S0`` is 512, every beat
 of the block is in before its decode starts: a block that is dropped at the
@@ -262,11 +263,11 @@ A block decodes in one of two slot patterns relative to its ``D``:
      - used when
    * - A
      - 0, 2, 4, 6, 9, 11, 13, 15
-     - ``D`` is an even number of slots after the previous block's ``D``, and
-       for the first block after a core reset
+     - every other case
    * - O
      - 1, 3, 5, 7, 9, 11, 13, 15
-     - ``D`` is an odd number of slots after the previous block's ``D``
+     - the previous block is still decoding and its ``D`` is an odd number of
+       slots earlier
 
 The previous block, at least eight slots earlier, holds only its slots 9, 11,
 13 and 15, which fall on the other parity, so two blocks never meet in a slot.
@@ -302,11 +303,11 @@ taken into the front end's slice registers at the end of cycle ``t + 1``.
      - 512
      - least distance from beat 0 to the decode start
    * - ``W``
-     - 39
+     - 31
      - the merge writes a tile in cycle ``t + W`` when the front end read it in
        cycle ``t``
    * - ``R_out``
-     - 1,022
+     - 1,020
      - output buffer tile ``n = 8r + c`` is read in cycle ``D + R_out + 8n``
    * - output delay
      - ``63 - J``
@@ -315,27 +316,30 @@ taken into the front end's slice registers at the end of cycle ``t + 1``.
      - 1,600
      - cycles from the sampling edge of ``llr_start`` to that of ``dec_start``
 
-``W`` is 39 because the band's last word leaves the pattern unit about 33
-cycles after the band's first read, and the merge needs all eight words of a
-band before it writes the band's first tile. ``W`` is not a multiple of 4, so
-the merge never writes the bank that the front end reads, and ``W + 8 = 47``
-is within the 72 cycles that the requirements allow from a band's first read
-to its last extrinsic write.
+The band's eight word results leave the pattern unit from about 20 to 27
+cycles after the band's first read, and the merge needs all eight before it
+writes the band's first tile, so the datapath allows no ``W`` below 30. ``W``
+is 31, the least that is not a multiple of 4, so the merge never writes the
+bank that the front end reads, and the hard-decision delay is as short as it
+can be. ``W + 8 = 39`` is within the 72 cycles that the requirements allow
+from a band's first read to its last extrinsic write.
 
 ``R_out`` follows from the output buffer's two hazards:
 
 * Tile ``(0, c)`` is written by half-iteration 7 at ``D + 960 + 8c + (c mod 4)
-  + W``, at most ``D + 1002 + 8c``, and is read at ``D + R_out + 8c``. It must
-  be written first, so ``R_out >= 1003``.
+  + W``, at most ``D + 994 + 8c``, and is read at ``D + R_out + 8c``. It must
+  be written first, so ``R_out >= 995``.
 * The next block writes tile ``(r, c)`` no earlier than ``D + 512 + 960 + 8c +
-  W = D + 1511 + 8c`` and this block reads it by ``D + R_out + 448 + 8c``, so
-  ``R_out <= 1062``.
+  W = D + 1503 + 8c`` and this block reads it by ``D + R_out + 448 + 8c``, so
+  ``R_out <= 1054``.
 
-``R_out = 1,022`` leaves 19 cycles against the first hazard and 40 against the
-second, and makes ``L = 512 + J + R_out + 3 + (63 - J) = 1,600``, where 3 is
-the output buffer read, the serializer register and the output register.
+``R_out = 1,020`` (slot 15, phase 59, plus one cycle) leaves 25 cycles against
+the first hazard and 34 against the second. The latency is then ``L = 1 + 512
++ J + R_out + 3 + (63 - J) + 1 = 1,600``, counting the input register, the
+distance to the decode start, the output buffer read, the serializer register,
+the entry into the output delay, the delay itself and the output register.
 
-Each band's last extrinsic tile is written ``W + 7 = 46`` cycles after its
+Each band's last extrinsic tile is written ``W + 7 = 38`` cycles after its
 first read. The next half-iteration of the same block starts at least two slots
 (128 cycles) after its first band, so it always reads tiles that have been
 written.
@@ -383,9 +387,11 @@ Ports never meet by construction:
 * The front end reads both macros of bank ``t mod 4`` in cycle ``t``.
 * The merge writes the extrinsic macro of the tile read in cycle ``t - W``,
   which is bank ``(t - W) mod 4``, never ``t mod 4``.
-* The input assembler writes a whole channel tile into its bank in the first
-  cycle that the front end leaves that bank alone, so within three cycles of
-  the tile's last beat.
+* The input assembler keeps the last eight beats and writes a whole channel
+  tile into its bank in the cycle of the tile's last beat or the next one,
+  whichever the front end leaves free. The front end reads a bank once in four
+  cycles, so one of the two is always free. Two whole tile buffers would cost
+  about 2,600 cells more.
 
 Half-iteration 0 takes ``e = 0`` and does not enable the extrinsic macro, so a
 region needs no clearing. Half-iteration 7 writes the output buffer at the
@@ -410,7 +416,8 @@ through wrappers.
    * - ``tpd``
      - top level, clock gates, reset synchronizers
    * - ``tpd_input``
-     - beats into tiles, two tile buffers, channel write, drop detection
+     - beats into tiles through a history of the last eight beats, channel
+       write, drop detection
    * - ``tpd_control``
      - cycle counter, slots, decode starts, patterns A and O, regions, bank
        rotation, addresses, per-block tables, latency timing
@@ -420,7 +427,7 @@ through wrappers.
      - 64 position slices (slice registers, a-priori values), syndromes, eight
        least-reliable sorters
    * - ``tpd_sorter``
-     - one word's eight least-reliable positions over a band
+     - one word's two running lists of eight least-reliable positions
    * - ``tpd_pattern``
      - 32 pattern tests, list of ``LIST_DEPTH``, competitors and ``e'``
    * - ``tpd_merge``
@@ -479,6 +486,18 @@ The merge drives registered outputs in cycle ``t + W``: ``merge_valid``,
 unit drives ``word_valid``, ``word_flips`` (2 bits) and ``word_empty`` once for
 each word, for the counters. The tile parameters are the same for the eight
 tiles of a band, and a band's tiles always come on eight consecutive cycles.
+The channel store never holds -8, because the input assembler reads it as -7.
+The datapath clocks run without a break from a band's first read to its last
+write, and only valid bits are reset, so data outputs are unknown until the
+first valid result after power-up.
+
+Inside the datapath, the front end gives the merge each tile's 64 hard
+decisions two cycles after the slice registers, and gives the pattern unit one
+word a cycle: its eight ranked keys, its syndrome and the band's parameters.
+Each sorter's two lists are complete 12 and 13 cycles after the band's first
+read, and a shared final merge in the front end then passes one word a cycle.
+The pattern unit gives the merge, for each word, the eight ranked positions,
+the best entry's flips, and each position's ``e'`` where it has a competitor.
 
 Slice registers
 ~~~~~~~~~~~~~~~
