@@ -678,3 +678,10 @@ the 57 payload positions in ascending order.
      - 1, rounding ties of both signs
      - ``alpha`` all 4, ``beta`` all 3
      - 4
+   * - ``strong``, ``strong_d3``, ``strong_d5``, ``strong_d6``
+     - 8: five AWGN blocks at 2.5 to 4.0 dB whose decisions depend on bit 4 of
+       ``alpha``, one block with a competitor 64 above the best entry, and two
+       blocks that flip three positions of every word in every half-iteration
+     - ``alpha`` 16, 31, 31, 24, 28, 20, 31, 16 and ``beta`` 7, 7, 5, 5, 6, 6,
+       7, 7
+     - 4, 3, 5, 6

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tpd_model as m  # noqa: E402
+import mutants  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -19,6 +20,17 @@ S1_BETA = (7,) * 8
 SAT_ALPHA, SAT_BETA = (31,) * 8, (7,) * 8
 ROUND_ALPHA, ROUND_BETA = (4,) * 8, (3,) * 8
 DEPTHS = (3, 5, 6)
+
+# strong: alpha of 16 or more in every half-iteration, so that alpha bit 4
+# always counts; alpha[1] 31 after beta[0] 7 for the gap block below.
+STRONG_SEED = 0x5111B
+STRONG_ALPHA = (16, 31, 31, 24, 28, 20, 31, 16)
+STRONG_BETA = (7, 7, 5, 5, 6, 6, 7, 7)
+# (search seed, Eb/N0) of model/mutants.py whose decisions change under the
+# alpha mutations; 95071 also changes the counters under the distance one.
+STRONG_AWGN = ((92953, 2.5), (93003, 3.0), (94062, 3.5), (95071, 3.5),
+               (93103, 4.0))
+STRONG_GAP_COLUMNS = (9, 40)
 
 
 # ---------------------------------------------------------------- inputs
@@ -115,6 +127,61 @@ def sat_blocks(rng):
     return [("a-priori saturation, alpha 31, 4.0 dB", m.awgn_llr(cw, 4.0, rng))]
 
 
+def gap_block(rng):
+    """A column word of half-iteration 1 whose competitor is 64 above the best.
+
+    Row 3 has errors of magnitude 2 in STRONG_GAP_COLUMNS and correct values
+    of magnitude 1 in columns 0 to 7, which no pattern can combine to the
+    syndrome, so its list is empty and it passes the errors on with beta[0].
+    Each of those columns then sees row 3 at 29 and every other row at 31,
+    so the best entry flips row 3 and its competitor, ranks 2 3 4, is rows
+    0, 1 and 2 with 93, exactly 64 more.
+    """
+    cw = m.encode_block(m.random_payload(rng))
+    llr = [[7 - 14 * b for b in row] for row in cw]
+    for C in range(8):
+        llr[3][C] = 1 - 2 * cw[3][C]
+    for C in STRONG_GAP_COLUMNS:
+        llr[3][C] = 4 * cw[3][C] - 2
+    return llr
+
+
+def oscillating_block(rng):
+    """A block whose every word flips three positions in every half-iteration.
+
+    F holds the positions (R, R ^ k) for k 0 to 2, three in each row and
+    column. X re-encodes the rows of F, so the columns of X ^ F are codewords
+    too. The channel favours X ^ F ^ Z (Z a product codeword) with magnitude
+    1 on F, 3 on (R, R ^ k) for k 4 to 8 and 7 elsewhere, so F always holds
+    the three least reliable positions of a word, and the row and column
+    decoders flip it back and forth. The magnitude 3 keeps R ^ 3, the one
+    position whose single flip also matches, out of the eight ranked ones.
+    """
+    z = m.encode_block(m.random_payload(rng))
+    llr = []
+    for R in range(64):
+        x = m.encode_word([1 if R ^ C <= 2 else 0 for C in range(64)])
+        row = []
+        for C in range(64):
+            k = R ^ C
+            bit = x[C] ^ (1 if k <= 2 else 0) ^ z[R][C]
+            magnitude = 1 if k <= 2 else 3 if 4 <= k <= 8 else 7
+            row.append(magnitude * (1 - 2 * bit))
+        llr.append(row)
+    return llr
+
+
+def strong_blocks(rng):
+    out = []
+    for seed, db in STRONG_AWGN:
+        _, llr = mutants.candidate(seed, db)
+        out.append(("%.2f dB, search seed %d" % (db, seed), llr))
+    out.append(("competitor 64 above the best", gap_block(rng)))
+    out.append(("three flips in every word", oscillating_block(rng)))
+    out.append(("three flips in every word", oscillating_block(rng)))
+    return out
+
+
 def round_blocks(rng):
     cw = m.encode_block(m.random_payload(rng))
     llr = m.awgn_llr(cw, 3.5, rng)
@@ -187,6 +254,12 @@ def generate(outdir, verbose=True):
                       verbose)
     rres = write_case(outdir, "directed_round", rnd, ROUND_ALPHA, ROUND_BETA,
                       4, verbose)
+    strong = strong_blocks(random.Random(STRONG_SEED))
+    tres = write_case(outdir, "strong", strong, STRONG_ALPHA, STRONG_BETA, 4,
+                      verbose)
+    for depth in DEPTHS:
+        write_case(outdir, "strong_d%d" % depth, strong, STRONG_ALPHA,
+                   STRONG_BETA, depth, verbose)
     if not verbose:
         return
     print()
@@ -208,7 +281,7 @@ def generate(outdir, verbose=True):
     print()
     print("directed blocks (whole-decode statistics, words over 8 half-iterations):")
     for name, rr in (("directed", dres), ("directed_sat", sres),
-                     ("directed_round", rres)):
+                     ("directed_round", rres), ("strong", tres)):
         for k, (label, _, corrected, empty, stats) in enumerate(rr):
             print("%s[%d] %s: corrected=%d empty=%d" % (name, k, label,
                                                         corrected, empty))
@@ -273,7 +346,8 @@ def main(argv=None):
         description="Generates the Sillimanite-TPD test vector files in "
                     "tests/cases (cases awgn, awgn_s1, awgn_d3, awgn_d5, "
                     "awgn_d6, directed, directed_d3, directed_d5, directed_d6, "
-                    "directed_sat, directed_round; files NAME.llr.hex, "
+                    "directed_sat, directed_round, strong, strong_d3, "
+                    "strong_d5, strong_d6; files NAME.llr.hex, "
                     "NAME.dec.hex, NAME.count.hex, NAME.table.hex) from a "
                     "fixed seed, so a rerun reproduces them byte for byte, "
                     "and prints the awgn bit errors before and after decoding.")
