@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/tpd.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test model-check vectors unit ci early signoff clean
+.PHONY: all test model-check vectors unit ci early signoff clean check-xcheck check-scan check-slice
 
 all: place
 
@@ -29,3 +29,12 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff
+
+check-xcheck:
+	scripts/reset_xcheck.sh
+
+check-scan: $(FLOW_BUILD)/4_scan.odb
+	scripts/scan_shift.sh $(FLOW_BUILD)/4_scan.odb
+
+check-slice: $(FLOW_BUILD)/5_place.odb
+	CHECK_DB=$(FLOW_BUILD)/5_place.odb openroad -exit -no_init -no_splash scripts/slice_check.tcl

@@ -332,6 +332,9 @@ Scan
 ----
 
 In mode shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. Every flop is on one of 12 chains from ``scan_in[k]`` to
-``scan_out[k]``, of at most 1,000 flops each. ``test_mode`` bypasses the reset
+100 MHz. Every flop but the nine of the three reset synchronizers is on one
+of 12 chains from ``scan_in[k]`` to ``scan_out[k]``, of at most 1,000 flops
+each. Each chain holds flops of one clock, or of ``clk`` and then ``pclk`` with
+a lockup latch between them. The scan flops have only an inverted output, so
+a chain inverts once for every flop it passes. ``test_mode`` bypasses the reset
 synchronizers and ``scan_en`` opens every clock gate.
