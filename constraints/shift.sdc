@@ -1,0 +1,60 @@
+source /opt/signoff/sdc.tcl
+
+# core clock, shifted at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# apb clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 200 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# clock tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan shift holds scan enable and test mode on: every flop takes its scan
+# input, every clock gate is open and the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+
+# core ports and the chains that start on clk flops, which are all twelve
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n llr_* scan_en test_mode scan_in*}]
+set core_outputs [get_ports {dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$outside -max 4500 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4500 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# apb ports and chain 11, which ends on the pclk flops
+set outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {presetn apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[11]}]
+set_input_delay {*}$outside -max 4500 $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max 4500 $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# clk and pclk stay asynchronous in shift, and chain 11 passes from clk to pclk
+# only through a lockup latch: bound the crossings as in mode func, no hold check
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
+set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
