@@ -8,7 +8,7 @@ all: place
 include flow/stages.mk
 
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/test
 
 model-check:
 	python3 model/test_model.py
