@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 include flow/stages.mk
+include flow/backend.mk
 
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/test
