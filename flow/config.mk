@@ -30,6 +30,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # the kit has no layout for either macro
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+export GDS_ALLOW_EMPTY = fakeram7_.*|fakeregfile_.*
 
 export NUM_CORES ?= 8

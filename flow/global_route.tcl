@@ -13,7 +13,11 @@ foreach net [[ord::get_db_block] getNets] {
 
 # signal on M2 to M7, the clock from M4
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# M5 to M7 carry an eighth of the demand, so they keep less in reserve and take
+# the horizontal read buses that crowd M4 over the center channel
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_place_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 

@@ -90,9 +90,98 @@ foreach register {channel extrinsic} {
 }
 close $table
 
+# each macro's address drivers in its pin channel beside the address pins; left to the placer,
+# they went around the soft blockage to the far side of a macro, and the nets crossed it
+set halo 2.0
+set address_cells {}
+foreach macro [$block getInsts] {
+  if {![regexp {u_bank([0-3])_(channel|extrinsic)[./]} [$macro getName] -> bank kind] || ![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set offset 0
+  foreach iterm [$macro getITerms] {
+    if {![string match addr_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    set own 1
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other getInst] ne $macro} {
+        set own 0
+      }
+    }
+    if {$driver eq "" || !$own || [[$driver getMaster] isBlock] || [$driver getPlacementStatus] ne "NONE"} continue
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$driver getMaster] getWidth]
+    if {[$pin xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + round(($halo + 1.0) * $dbu) + $offset}]
+    } else {
+      set x [expr {[$box xMin] - round(($halo + 1.0) * $dbu) - $offset - $width}]
+    }
+    set offset [expr {$offset + $width + $site}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$y >= [$row_box yMin] && $y < [$row_box yMax] && $x >= [$row_box xMin] && $x + $width <= [$row_box xMax]} {
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+        $driver setOrient [$row getOrient]
+        $driver setLocation $x [$row_box yMin]
+        $driver setPlacementStatus FIRM
+        dict set address_cells $driver [list [expr {$bank / 2}] [expr {$kind eq "channel" ? "north" : "south"}]]
+        break
+      }
+    }
+  }
+}
+puts "place: [dict size $address_cells] address drivers in the pin channels"
+
 # the remaining logic around the slices
 global_placement -timing_driven -routability_driven -density 0.60
 write_db $build/5_1_global_place.odb
+
+# a buffer at the mouth of the pin channel for each net into the address drivers there, so
+# that the nets from the center channel reach the macro rows where repair can buffer
+dict for {driver mouth} $address_cells {
+  $driver setPlacementStatus PLACED
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_bank([0-3])_(channel|extrinsic)[./]} [$inst getName] -> bank kind] && [[$inst getMaster] isBlock]} {
+    dict set macro_boxes $kind $bank [$inst getBBox]
+  }
+}
+set groups {}
+dict for {driver mouth} $address_cells {
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set source ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source [$other getInst]
+      }
+    }
+    if {$source ne "" && [dict exists $address_cells $source] && [dict get $address_cells $source] eq $mouth} continue
+    dict lappend groups [list [$net getName] {*}$mouth] [$iterm getName]
+  }
+}
+dict for {key pins} $groups {
+  lassign $key net pair side
+  if {$side eq "north"} {
+    set left [dict get $macro_boxes channel [expr {2 * $pair}]]
+    set right [dict get $macro_boxes channel [expr {2 * $pair + 1}]]
+    set y [expr {double([$left yMin]) / $dbu - $halo - 1.0}]
+  } else {
+    set left [dict get $macro_boxes extrinsic [expr {2 * $pair}]]
+    set right [dict get $macro_boxes extrinsic [expr {2 * $pair + 1}]]
+    set y [expr {double([$left yMax]) / $dbu + $halo + 1.0}]
+  }
+  set x [expr {double([$left xMax] + [$right xMin]) / 2 / $dbu}]
+  if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name address_mouth -net_name address_mouth} message]} {
+    puts "place: no buffer at the mouth for $net: $message"
+  }
+}
+puts "place: [dict size $groups] address buffers at the pin channel mouths"
 estimate_parasitics -placement
 
 # repair at placement

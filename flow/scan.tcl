@@ -186,6 +186,32 @@ if {$joined == 0} {
   dict set chains 11 [list [stitch_order $apb_flops]]
 }
 
+# synthesis ties each scan_out low through a buffer; once the port has moved, the buffers
+# drive nothing and would be second drivers in a written netlist
+proc remove_unloaded {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
+  }
+}
+
 # stitch; a segment that would end on a synchronizer's first stage starts with it instead
 set table [open $build/scan_chains.tsv w]
 puts $table "chain\tposition\tclock\tinstance"
@@ -232,8 +258,10 @@ dict for {chain segments} $chains {
 
   # scan_out is 0 in functional use
   set port [$block findBTerm "scan_out\[$chain\]"]
-  if {[$port getNet] ne "NULL"} {
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
     $port disconnect
+    remove_unloaded $tied
   }
   set out_net [odb::dbNet_create $block "scan_out_chain$chain"]
   $port connect $out_net
