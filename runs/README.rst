@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps
+of setup uncertainty, with ideal clocks before the tree. Hold is judged only
+after the tree. Area is the standard-cell and macro area that the placer
+reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 01
+     - 7df028f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,750 um2
+   * - 02
+     - 7df028f
+     - global route
+     - +30.0 ps placed, -42.8 ps routed
+     - 0, -613 ps
+     - not judged
+     - 33
+     - not run
+     - 23,393 um2 (55%)
+   * - 02, trial tree
+     - 7df028f
+     - clock tree
+     - +8.9 ps
+     - 0
+     - +9.8 ps
+     - 0 after the tree
+     - not run
+     - 23,893 um2 (56%)
+   * - 03
+     - 72f2c24
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,172 um2
+   * - 04
+     - c58f05e
+     - global route
+     - +1.3 ps placed, -66.6 ps routed
+     - 0, -2,780 ps
+     - not judged
+     - 0
+     - not run
+     - 22,820 um2 (55%)
