@@ -91,3 +91,35 @@ One slew violation is left at placement, on the unbuffered wire from
 320 ps); repair_design leaves it, and it is listed as open. The whole
 ``.ci/run`` took about 35 minutes on 15 cores. ``runs/layout.png`` is this
 placement, drawn by ``scripts/layout_picture.py``.
+
+A trial clock tree
+------------------
+
+``flow/cts.tcl`` of the same commit then built the tree on this placement and
+repaired it at both corners with placement parasitics. Setup ended at +0.01 ps
+(TNS 0) and hold at +9.9 ps, after 3,208 hold buffers, with 23,351 um2 of
+cells (56%). ``scripts/clock_report.tcl`` measured the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - insertion, mean
+     - skew
+     - macro lead over the register mean
+   * - slow
+     - 10,446
+     - 413.5 ps
+     - 99.5 ps
+     - -2.4 to 119.8 ps
+   * - fast
+     - 10,446
+     - 244.2 ps
+     - 68.5 ps
+     - -13.4 to 83.2 ps
+
+The lead is far from the planned 60 ps: the bank 0 macros sit on the register
+mean, and banks 1 to 3 about 100 ps ahead. The register skew also exceeds
+what sign-off allows at the port registers (30 ps from the mean). Both go
+with the clock tree work that follows this run; no routing was started on it.

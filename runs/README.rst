@@ -64,3 +64,12 @@ reports.
      - 0
      - not run
      - 22,820 um2 (55%)
+   * - 04, trial tree
+     - c58f05e
+     - clock tree
+     - +0.01 ps
+     - 0
+     - +9.9 ps
+     - not run
+     - not run
+     - 23,351 um2 (56%)
