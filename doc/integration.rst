@@ -17,32 +17,27 @@ Hand-off views
      - file in the build folder
    * - GDS
      - ``make gds``
-     - ``build/flow/6_final.gds``
-   * - LEF abstract
-     - ``make views``
-     - ``build/views/tpd.lef``
-   * - Liberty, slow and fast corners
-     - ``make views``
-     - ``build/views/tpd_SS.lib``, ``build/views/tpd_FF.lib``
-   * - netlist
-     - ``make views``
-     - ``build/views/tpd.v``
-   * - SPEF
-     - ``make views``
-     - ``build/views/tpd.spef``
+     - ``build/flow/8_final.gds``
+   * - netlist, DEF and SPEF
+     - ``make final``
+     - ``build/flow/8_final.v``, ``8_final.def``, ``8_final.spef``
+   * - LEF abstract and Liberty, slow and fast corners
+     - not made yet
+     -
    * - SDC, by mode
      - committed
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
    * - slice placement script
      - committed
-     - ``flow/place.tcl`` with its site table in the build folder
+     - ``flow/place.tcl``, with its site table ``build/flow/slice_sites.tsv``
    * - reference model
      - committed
      - ``model/tpd_model.py``
 
-Each Liberty view is written in an OpenROAD session with one corner loaded,
-because with several loaded the fast view takes the slow clock-to-output and
-hides hold misses at the parent.
+The routed stages have not been run on the current netlist, so none of the
+built views exists yet. Each Liberty view will be written in an OpenROAD
+session with one corner loaded, because with several loaded the fast view
+takes the slow clock-to-output and hides hold misses at the parent.
 
 Placement and pins
 ------------------

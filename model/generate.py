@@ -33,7 +33,7 @@ STRONG_AWGN = ((92953, 2.5), (93003, 3.0), (94062, 3.5), (95071, 3.5),
 STRONG_GAP_COLUMNS = (9, 40)
 
 
-# ---------------------------------------------------------------- inputs
+# inputs
 
 def awgn_blocks(rng):
     blocks = []
@@ -188,7 +188,7 @@ def round_blocks(rng):
     return [("rounding ties, alpha 4, beta 3, 3.5 dB", llr)]
 
 
-# ---------------------------------------------------------------- files
+# files
 
 def _write(path, lines):
     with open(path, "w", newline="\n") as f:
@@ -288,7 +288,7 @@ def generate(outdir, verbose=True):
             print("    " + _stat_line(stats))
 
 
-# ---------------------------------------------------------------- study
+# study
 
 def _study_one(job):
     seed, db, tables, depth, scale = job

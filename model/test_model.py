@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tpd_model as m  # noqa: E402
 import generate  # noqa: E402
 
-# The pattern table of doc/spec.rst, section Test patterns, as printed there.
+# The pattern table of the Sillimanite-TPD decoder specification, section Test
+# patterns, as printed there.
 SPEC_PATTERNS = {
     0: (), 1: (1,), 2: (2,), 3: (3,), 4: (1, 2), 5: (4,), 6: (1, 3), 7: (5,),
     8: (1, 4), 9: (2, 3), 10: (6,), 11: (1, 5), 12: (2, 4), 13: (1, 2, 3),

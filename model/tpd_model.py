@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the Sillimanite-TPD decoder (doc/spec.rst).
+"""Bit-exact reference model of the Sillimanite-TPD decoder specification.
 
 A block is a list of 64 rows of 64 ints, block[R][C]. Plain Python 3.
 """
@@ -189,7 +189,7 @@ def _collect(stats, cw, ew, alpha, a, info, emp):
     add("list_len_%d" % len(metrics))
 
 
-# ---------------------------------------------------------------- beats
+# beats
 
 def beat_position(n):
     """(R, C0) of beat n: row 8r+i, columns 8c..8c+7 of tile (r, c)."""
@@ -242,7 +242,7 @@ def beats_to_decisions(beats):
     return dec
 
 
-# ---------------------------------------------------------------- encoder
+# encoder
 
 def encode_word(bits):
     """Set the parity positions of a 64-bit word (list) in place; return it."""

@@ -67,12 +67,13 @@ an hour.
 
 ## Documents
 
-The specification (`doc/spec.rst`) is the design plan, with the code, the
-arithmetic, the schedule, the memories, the units, the clocks and the
-floorplan. The interface description (`doc/interface.rst`) gives the ports and
-registers and the outcome of every race at them. `doc/design_review.rst` keeps
-the plan review's findings, and `doc/integration.rst` the notes for the parent
-design.
+The documents are in `doc/`. The *Sillimanite-TPD decoder specification* is
+the design plan, with the code, the arithmetic, the schedule, the memories,
+the units, the clocks and the floorplan. The *Sillimanite-TPD decoder
+interface* gives the ports and registers and the outcome of every race at
+them. The *Design review* keeps the plan review's findings with their fixes,
+and the *Sillimanite-TPD decoder integration notes* give what the parent
+design needs.
 
 ## Status
 
