@@ -86,6 +86,17 @@ The checks of ``make ci`` on this database passed::
    PASS  sdc          23 of 23 items passed, 123 s
    PASS  exceptions   3 of 3 items passed, 123 s
 
+The project's other checks on the same databases passed as well::
+
+   SLICE PASS: 512 slice registers of 5_place.odb at their assigned sites, fixed
+   SCAN PASS: 12 chains shift with their traced length and polarity
+
+The scan flush left out only the nine flops of the three reset synchronizers,
+as the interface states. The four-state reset simulation of the same RTL
+(``scripts/reset_xcheck.sh``) gave::
+
+   XCHECK PASS: no unknown control output in 2636 samples after both resets, 6 reads, 512 output beats
+
 One slew violation is left at placement, on the unbuffered wire from
 ``scan_in`` on the north edge to the first flop of its chain (645 ps against
 320 ps); repair_design leaves it, and it is listed as open. The whole
