@@ -69,7 +69,7 @@ bench run (``+test=NAME``) or the flow run that exercises the fix.
        registers behind them miss the synchronous reset.
      - minor
      - Every functional gate enable is forced on during reset.
-     - four-state reset simulation
+     - four-state reset simulation (``scripts/reset_xcheck.sh``)
    * - R8
      - In a 268 x 134 um core the two macro rows and a 40 um channel left no
        north strip, and each 7.85 um pin channel had to pass about 790 nets
@@ -78,14 +78,15 @@ bench run (``+test=NAME``) or the flow run that exercises the fix.
      - Macro rows flush with the core edges, APB and scan pins over the east
        region, pin channels of about 20 um, and an outline sized from the first
        synthesis.
-     - first placement and global route
+     - placement run 04: no overflow at global route on any layer
    * - R9
      - Four compare-exchange levels on an 11-bit key take 1,010 to 1,060 ps at
        the slow corner, more than the period.
      - serious
      - Two running lists per word, fed by alternate tiles, in a loop of two
        register stages, merged at the end of the band.
-     - placed timing at SS
+     - placed timing at SS (runs 02 and 04); the sorter paths are not among
+       the worst
    * - R10
      - Presorting eight candidates per word per cycle takes about 19
        compare-exchanges, so the sorters alone fill the front end's first
@@ -93,7 +94,7 @@ bench run (``+test=NAME``) or the flow run that exercises the fix.
      - serious
      - The front end is budgeted at 28,000 cells and ``LIST_DEPTH`` is set from
        the first full synthesis.
-     - cell count per unit at the first synthesis
+     - cell count per unit at the first synthesis (run 01)
    * - R11
      - A grid drawn on M8 and M9 would use the parent's layers, and a parent
        strap at another pitch would short to it.

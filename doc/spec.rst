@@ -552,10 +552,11 @@ needs no delay buffers and the read paths gain the same time.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized from the first
-synthesis so that standard cells plus macros fill 52% of the core. With about
-9,000 um2 of cells and 12,680 um2 of macros the core is about 290 x 145 um. The
-outline is fixed at RTL freeze.
+The outline is a 2:1 rectangle, long side east-west, sized from the
+synthesis so that standard cells plus macros fill 52% of the core. With 8,883
+um2 of cells and 12,683 um2 of macros the core is 287.98 x 143.91 um, the
+center channel 50.3 um high and the east region 99.0 um wide (placement run
+04). The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
