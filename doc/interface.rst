@@ -304,10 +304,21 @@ Counters
 ~~~~~~~~
 
 A read of a counter register sends a snapshot request to the core, which copies
-that counter and answers. ``apb_ready`` stays 0 until the answer arrives, about
-three ``pclk`` cycles. A counter that increments in the cycle of the copy
+that counter and answers. ``apb_ready`` stays 0 until the answer arrives, and
+it is 1 at the latest in the fourth access cycle, so a counter read waits at
+most three ``pclk`` cycles. A counter that increments in the cycle of the copy
 gives either value; the order is free. Counter writes are ignored with
 ``apb_slverr``.
+
+The bound follows from the two synchronizers. The request toggles at the
+``pclk`` edge that samples the setup phase. The core takes it through two
+``clk`` stages and answers at the next ``clk`` edge, and the answer passes two
+``pclk`` stages before the response register sets ``apb_ready``. The answer
+reaches the first ``pclk`` stage at most 6 ns after the request: four ``clk``
+periods, one of them for a first stage that resolves late, and two crossings
+that the timing constraints hold to 1 ns each. The first ``pclk`` stage
+therefore takes it at the next edge with about 4 ns to spare, and the bound
+holds for any ``clk`` period up to 1.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +338,11 @@ gives either value; the order is free. Counter writes are ignored with
    * - an APB reset during a counter read
      - the transfer is abandoned; the next transfer after the APB reset is
        served normally
+   * - a counter read whose setup phase is sampled at edge ``k + 3`` after an
+       APB reset in which only edge ``j = k - 1`` sampled ``presetn`` at 0
+     - served, but it may wait four ``pclk`` cycles, because the reset returns
+       the snapshot request to 0 and the acknowledge from the core follows it
+       only at that edge
 
 Scan
 ----
