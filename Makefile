@@ -1,7 +1,8 @@
 SIGNOFF_CONFIG = signoff/tpd.toml
 SIGNOFF_JOBS ?= 8
+CHECKS = build/checks
 
-.PHONY: all test model-check vectors unit ci early signoff clean check-xcheck check-scan check-slice
+.PHONY: all test model-check vectors unit ci early signoff clean check-xcheck check-scan check-slice check-own
 
 all: place
 
@@ -20,22 +21,74 @@ vectors:
 unit:
 	tests/unit/run_datapath.sh
 
-early: $(FLOW_BUILD)/5_place.odb
+early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
 ci: model-check test place check-flow check-floorplan early
 
-signoff:
+# the sign-off runs even when an own check has failed, so that its report is complete
+signoff: gds
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/check-own.failed
+	@$(MAKE) --no-print-directory check-own || touch $(CHECKS)/check-own.failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	@if [ -f $(CHECKS)/check-own.failed ]; then echo "signoff: the own checks failed"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks
 
 check-xcheck:
 	scripts/reset_xcheck.sh
 
-check-scan: $(FLOW_BUILD)/4_scan.odb
-	scripts/scan_shift.sh $(FLOW_BUILD)/4_scan.odb
+check-scan: scan
+	CHECK_OUT=$(CHECKS)/scan_stitched scripts/scan_shift.sh $(FLOW_BUILD)/4_scan.odb
 
-check-slice: $(FLOW_BUILD)/5_place.odb
+check-slice: place
 	CHECK_DB=$(FLOW_BUILD)/5_place.odb openroad -exit -no_init -no_splash scripts/slice_check.tcl
+
+# own checks on the final database
+FINAL = $(FLOW_BUILD)/8_final
+OPENROAD_CHECK = openroad -exit -no_init -no_splash
+OWN_CHECKS = scan xcheck slice flow clock floorplan
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
+# each check runs, so that one failure hides no other
+check-own: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: FAIL:$$failed"; exit 1; fi; \
+	echo "check-own: PASS, all $(words $(OWN_CHECKS)) checks"
+
+# the log of check $(1) and its verdict line; a check that prints none has failed
+define own_check
+@mkdir -p $(CHECKS)/$(1)
+@{ $(2); } > $(CHECKS)/$(1)/$(1).log 2>&1; status=$$?; \
+verdict=$$(grep -E '^[A-Z][A-Z ]* (PASS|FAIL)' $(CHECKS)/$(1)/$(1).log | tail -n 1); \
+case "$$status $$verdict" in \
+  "0 "*" PASS"*) echo "$$verdict" ;; \
+  *) echo "$${verdict:-$$(echo $(1) | tr a-z A-Z) FAIL: no verdict, the log ends with '$$(tail -n 1 $(CHECKS)/$(1)/$(1).log)'}"; \
+     echo "  exit status $$status, log $(CHECKS)/$(1)/$(1).log"; exit 1 ;; \
+esac
+endef
+
+own-scan:
+	$(call own_check,scan,CHECK_OUT=$(CHECKS)/scan NETLIST=$(FINAL).v scripts/scan_shift.sh)
+
+# the four-state simulation runs on the RTL, since the script takes no netlist
+own-xcheck:
+	$(call own_check,xcheck,scripts/reset_xcheck.sh)
+
+own-slice:
+	$(call own_check,slice,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/slice_check.tcl)
+
+own-flow:
+	$(call own_check,flow,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/flow_check.tcl)
+
+own-clock:
+	$(call own_check,clock,CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_REPORT=$(CHECKS)/clock/clock_final.rpt \
+	  $(REPORT_CLOCK) && echo "CLOCK PASS: skew and insertion delay in $(CHECKS)/clock/clock_final.rpt")
+
+own-floorplan:
+	$(call own_check,floorplan,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/floorplan_check.tcl)

@@ -3,29 +3,25 @@ REPORT_CLOCK = openroad -exit -no_init -no_splash -threads 8 $(CURDIR)/scripts/c
 
 .PHONY: cts route final gds clock-report
 
-cts: $(FLOW_BUILD)/6_cts.odb
+cts: place
+	+@$(RUN_STAGE) cts --after place --reads "flow/corners.tcl flow/cts.tcl constraints/func.sdc" \
+	  --writes $(FLOW_BUILD)/6_cts.odb --log $(FLOW_BUILD)/6_cts.log -- $(OPENROAD_STAGE) flow/cts.tcl
 
-$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb flow/corners.tcl flow/cts.tcl constraints/func.sdc
-	$(OPENROAD_STAGE) flow/cts.tcl > $(FLOW_BUILD)/6_cts.log 2>&1
+route: cts
+	+@$(RUN_STAGE) route --after cts --reads "flow/corners.tcl flow/route.tcl constraints/func.sdc" \
+	  --writes $(FLOW_BUILD)/7_route.odb --log $(FLOW_BUILD)/7_route.log -- $(OPENROAD_STAGE) flow/route.tcl
 
-route: $(FLOW_BUILD)/7_route.odb
+final: route
+	+@$(RUN_STAGE) final --after route --reads "flow/corners.tcl flow/finish.tcl constraints/func.sdc" \
+	  --writes "$(addprefix $(FLOW_BUILD)/8_final.,odb def v spef)" --log $(FLOW_BUILD)/8_final.log -- \
+	  $(OPENROAD_STAGE) flow/finish.tcl
 
-$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/route.tcl
-	$(OPENROAD_STAGE) flow/route.tcl > $(FLOW_BUILD)/7_route.log 2>&1
-
-final: $(FLOW_BUILD)/8_final.odb
-
-$(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def $(FLOW_BUILD)/8_final.v &: $(FLOW_BUILD)/7_route.odb flow/finish.tcl
-	$(OPENROAD_STAGE) flow/finish.tcl > $(FLOW_BUILD)/8_final.log 2>&1
-
-gds: $(FLOW_BUILD)/8_final.gds
-
-$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.def flow/gds.py
-	cd $(CURDIR) && $(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/8_final.def --out $@ \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/8_gds.log 2>&1
+gds: final
+	+@$(RUN_STAGE) gds --after final --reads flow/gds.py --writes $(FLOW_BUILD)/8_final.gds --log $(FLOW_BUILD)/8_gds.log -- \
+	  $(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/8_final.def --out $(FLOW_BUILD)/8_final.gds --allow-empty '$(GDS_ALLOW_EMPTY)'
 
 # insertion delay and skew of clk after the tree, and on the extracted final database
-clock-report: $(FLOW_BUILD)/6_cts.odb
+clock-report: cts
 	CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_cts.rpt $(REPORT_CLOCK)
 	if [ -f $(FLOW_BUILD)/8_final.spef ]; then \
 	  CLOCK_DB=$(FLOW_BUILD)/8_final.odb CLOCK_SPEF=$(FLOW_BUILD)/8_final.spef \
