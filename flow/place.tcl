@@ -1,8 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage $build/4_scan.odb
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# abc's buffers go, since it strings them ten deep on the wide nets (slice_alpha crossed the
+# channel through ten of them); repair rebuilds each tree by placement
+remove_buffers
+
+# a buffer at every port but the clocks
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # slice registers of the front end, by register and bit
 set slices {}
@@ -52,7 +60,17 @@ foreach inst [$block getInsts] {
 }
 
 # position q of both registers at one x across the channel, bit k in the k-th row
-# away from its macro row; twelve rows stay free at the macros for the bank choice
+# away from its macro row; twelve rows stay free at the macros for the bank choice.
+# Each site is as wide as the widest scan flop, since repair may size a fixed register
+# up, and the wider cell grows to the east.
+set widest 0
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match SDFH*_ASAP7_75t_L [$master getName]]} {
+      set widest [expr {max($widest, [$master getWidth])}]
+    }
+  }
+}
 set pitch [expr {double($east - $west) / 64}]
 set clear_rows 12
 set site [expr {round(0.054 * $dbu)}]
@@ -68,7 +86,7 @@ foreach register {channel extrinsic} {
     } else {
       lassign [lindex $rows [expr {$clear_rows + $k}]] y row
     }
-    set width [[$inst getMaster] getWidth]
+    set width $widest
     set origin [[$row getBBox] xMin]
     set x [expr {$origin + round(($west + ($position + 0.5) * $pitch - $width / 2.0 - $origin) / $site) * $site}]
     set moved 1
@@ -177,7 +195,7 @@ dict for {key pins} $groups {
   }
   set x [expr {double([$left xMax] + [$right xMin]) / 2 / $dbu}]
   if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
-      -buffer_name address_mouth -net_name address_mouth} message]} {
+      -buffer_name address_mouth -net_name address_mouth_net} message]} {
     puts "place: no buffer at the mouth for $net: $message"
   }
 }
