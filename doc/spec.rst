@@ -614,6 +614,12 @@ Timing budgets
      - 4.5 ns outside on each side of a 10 ns period
    * - crossings
      - ``set_max_delay`` 1.0 ns, hold false
+   * - clock tree of ``clk``
+     - insertion at most 450 ps at SS, skew between register clock pins at
+       most 100 ps at SS, macro clock pins 35 to 85 ps ahead of the
+       registers' mean arrival at SS
+   * - cell mix
+     - SLVT at most 25% of the standard cells, fill and taps aside
 
 Verification data
 -----------------

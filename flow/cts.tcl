@@ -141,32 +141,6 @@ dict for {gate pins} $gated_pins {
   puts [format "cts: %d registers behind %s at %.1f ps" [llength $pins] $gate [mean_arrival $pins slow]]
 }
 
-# outputs of the buffers of the tree for clk that no gate stops, with their arrival at the slow corner
-proc tree_outputs {} {
-  set outputs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver ne "NULL"} continue
-    set arrival [clock_arrival [sta_pin $output] slow]
-    if {$arrival ne ""} {
-      lappend outputs [list $output $arrival]
-    }
-  }
-  return $outputs
-}
-
-proc distance {first second} {
-  lassign [$first getAvgXY] found first_x first_y
-  lassign [$second getAvgXY] found second_x second_y
-  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
-}
-
 proc branch_pin {head} {
   if {[string match ICG* [[$head getMaster] getName]]} {
     return [$head findITerm CLK]
@@ -174,44 +148,108 @@ proc branch_pin {head} {
   return [$head findITerm A]
 }
 
-# each branch goes first on the nearest net of the tree, which loads the tree as it will be loaded
-set outputs [tree_outputs]
-dict for {head sinks} $branches {
-  set pin [branch_pin $head]
-  set nearest [lindex [lsort -integer -index 0 [lmap item $outputs {list [distance [lindex $item 0] $pin] {*}$item}]] 0]
-  $pin connect [[lindex $nearest 1] getNet]
-}
-estimate_parasitics -placement
+# each branch hangs on the clock port through its own chain of buffers: a strong one every
+# 60 um on the way to the branch, then as many small ones beside it as bring the branch's macros
+# 60 ps ahead of the registers' mean. That way their 50 ps input hold needs no delay
+# buffers and the read paths gain the same time. The register tree's nets near a macro
+# arrive too late or too early by more than a buffer, so the chains stay apart from it.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set way_cell [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
+set chain_pitch [expr {60 * $dbu}]
+set chains {}
 
-# then, in a few rounds, each branch moves by its error to the nearest net whose driver arrives
-# that much earlier or later, until its macros are 60 ps ahead of the registers' mean; that way
-# their 50 ps input hold needs no delay buffers and the read paths gain the same time
-set macro_lead 60.0
-for {set round 1} {$round <= 4} {incr round} {
-  set target [expr {[mean_arrival $register_pins slow] - $macro_lead}]
-  set outputs [tree_outputs]
-  set moved 0
-  dict for {head sinks} $branches {
-    set pin [branch_pin $head]
-    set error [expr {[mean_arrival $sinks slow] - $target}]
-    if {abs($error) <= 8} continue
-    set wanted [expr {[clock_arrival [sta_pin [[$pin getNet] getFirstOutput]] slow] - $error}]
-    set ranked {}
-    foreach item $outputs {
-      lassign $item output arrival
-      set miss [expr {abs($arrival - $wanted)}]
-      lappend ranked [list [expr {$miss < 10 ? [distance $output $pin] : 1000000000 + round($miss)}] $output]
-    }
-    set net [[lindex [lsort -integer -index 0 $ranked] 0 1] getNet]
-    if {$net ne [$pin getNet]} {
-      $pin disconnect
-      $pin connect $net
-      incr moved
+proc build_chain {head extra} {
+  global block way_cell delay_cell chain_pitch port_net port_x port_y chains
+  set pin [branch_pin $head]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  if {[dict exists $chains $head]} {
+    foreach inst [dict get $chains $head] {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
     }
   }
-  if {$moved == 0} break
-  estimate_parasitics -placement
+  lassign [$pin getAvgXY] found head_x head_y
+  set way [expr {max(1, int(ceil((abs($head_x - $port_x) + abs($head_y - $port_y)) / double($chain_pitch))))}]
+  set name [$head getName]
+  set net $port_net
+  set insts {}
+  for {set index 0} {$index < $way + $extra} {incr index} {
+    set fraction [expr {min(1.0, ($index + 0.5) / $way)}]
+    set inst [odb::dbInst_create $block [expr {$index < $way ? $way_cell : $delay_cell}] "${name}_delay$index"]
+    $inst setLocation [expr {round($port_x + $fraction * ($head_x - $port_x))}] [expr {round($port_y + $fraction * ($head_y - $port_y))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_delay${index}_clock"]
+    [$inst findITerm Y] connect $net
+    lappend insts $inst
+  }
+  $pin connect $net
+  dict set chains $head $insts
 }
+
+# the search starts from a guess of 20 ps a buffer and then takes the slope it measured;
+# a count tried before ends it at the best one
+set macro_lead 60.0
+set extras {}
+set tried {}
+set settled {}
+dict for {head sinks} $branches {
+  dict set extras $head 4
+}
+for {set round 1} {$round <= 10} {incr round} {
+  dict for {head extra} $extras {
+    if {![dict exists $settled $head]} {
+      build_chain $head $extra
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $register_pins slow] - $macro_lead}]
+  dict for {head sinks} $branches {
+    if {[dict exists $settled $head]} continue
+    set extra [dict get $extras $head]
+    set error [expr {[mean_arrival $sinks slow] - $target}]
+    puts [format "cts: round %d, %s with %d buffers beside it, its macros %.1f ps off the target" $round [$head getName] $extra $error]
+    set stage 20.0
+    if {[dict exists $tried $head]} {
+      lassign [lindex [dict get $tried $head] end] last_extra last_error
+      if {$last_extra != $extra && abs($last_error - $error) > 1.0} {
+        set stage [expr {abs(($last_error - $error) / ($last_extra - $extra))}]
+      }
+    }
+    dict lappend tried $head [list $extra $error]
+    if {abs($error) <= 8} {
+      dict set settled $head 1
+      continue
+    }
+    set change [expr {-round($error / $stage)}]
+    if {$change == 0} {
+      set change [expr {$error > 0 ? -1 : 1}]
+    }
+    set next [expr {max(0, $extra + $change)}]
+    if {$next in [lmap item [dict get $tried $head] {lindex $item 0}]} {
+      set best [lindex [lsort -real -index 1 [lmap item [dict get $tried $head] {list [lindex $item 0] [expr {abs([lindex $item 1])}]}]] 0 0]
+      if {$best != $extra} {
+        build_chain $head $best
+      }
+      dict set extras $head $best
+      dict set settled $head 1
+      continue
+    }
+    dict set extras $head $next
+  }
+  if {[dict size $settled] == [dict size $branches]} break
+}
+detailed_placement
+estimate_parasitics -placement
 
 set register_mean [mean_arrival $register_pins slow]
 dict for {head sinks} $branches {
