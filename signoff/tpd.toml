@@ -1,4 +1,4 @@
-include = "signoff/tpd.limits.toml"
+include = ["signoff/tpd.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [vars]
