@@ -48,7 +48,7 @@ check-slice: place
 # own checks on the final database
 FINAL = $(FLOW_BUILD)/8_final
 OPENROAD_CHECK = openroad -exit -no_init -no_splash
-OWN_CHECKS = scan xcheck slice flow clock floorplan
+OWN_CHECKS = scan xcheck slice flow figures floorplan
 
 .PHONY: $(addprefix own-,$(OWN_CHECKS))
 
@@ -86,9 +86,9 @@ own-slice:
 own-flow:
 	$(call own_check,flow,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/flow_check.tcl)
 
-own-clock:
-	$(call own_check,clock,CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_REPORT=$(CHECKS)/clock/clock_final.rpt \
-	  $(REPORT_CLOCK) && echo "CLOCK PASS: skew and insertion delay in $(CHECKS)/clock/clock_final.rpt")
+own-figures:
+	$(call own_check,figures,CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef CHECK_REPORT=$(CHECKS)/figures/figures.rpt \
+	  $(OPENROAD_CHECK) -threads 2 scripts/figures_check.tcl)
 
 own-floorplan:
 	$(call own_check,floorplan,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/floorplan_check.tcl)

@@ -12,16 +12,16 @@ set_global_routing_layer_adjustment M5-M7 0.10
 pin_access
 global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 20 -verbose
 
-# repair at both corners on the global routes
+# repair at both corners on the global routes, then route again from the start; the
+# incremental router stopped in repair with an edge usage of 65535 (GRT-0228)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+global_route -congestion_report_file $build/reports/7_congestion_repair.rpt -congestion_iterations 20 -verbose
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -38,3 +38,10 @@ build = "openroad -exit -no_init -no_splash -threads 2 tests/faults/flip_macro.t
 command = "CHECK_DB=build/flow/8_final.odb openroad -exit -no_init -no_splash -threads 2 scripts/floorplan_check.tcl"
 says = "is R0, not MY"
 needs = ["build/flow/8_final.odb", "build/flow/orfs/results/asap7/tpd/base/1_synth.odb"]
+
+[[fault]]
+name = "slvt_cells"
+build = "openroad -exit -no_init -no_splash -threads 2 tests/faults/slvt_cells.tcl"
+command = "CHECK_DB=build/flow/8_final.odb CHECK_SPEF=build/flow/8_final.spef CHECK_REPORT=build/checks/figures/figures.rpt openroad -exit -no_init -no_splash -threads 2 scripts/figures_check.tcl"
+says = "FIGURES FAIL: SLVT share"
+needs = ["build/flow/8_final.odb", "build/flow/8_final.spef"]
