@@ -1,6 +1,9 @@
 include = ["signoff/tpd.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
+# the flat block has about 77,000 cells, so every tool gets three times its usual time
+patience = 3
+
 [vars]
 final = "build/flow/8_final"
 

@@ -41,6 +41,18 @@ it (records in `runs/`, bench figures from `make test`).
 | coverage | 90% of lines and branches | met | `make test` |
 | hold at FF, clock skew, IR drop, DRC, LVS | as specified | not run yet | |
 
+## RTL freeze
+
+The RTL is frozen at commit c58f05e, the last commit that changes `rtl/`. The
+runs of the first full pass (run 05) called for no change to it: the alpha
+broadcast, the port buffers, the slice sites and the macro clock branches
+were all mended in the flow. Synthesis of the frozen RTL gives 8,883.0 um2 of
+standard cells and 12,682.9 um2 of macros (eight `fakeram7_64x256` and one
+`fakeregfile_64x64`), both by their LEF footprints. At 52% starting
+utilization and an aspect ratio of 2:1 this gives a core of 287.98 x 143.91 um
+and, with 2.16 um of core spacing on each side, a die of 292.323 x 148.322 um,
+which is 43,358 um2. This outline is fixed from here on.
+
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the project's sign-off
@@ -50,20 +62,29 @@ command), OpenROAD, Yosys with its built-in `read_slang`, OpenSTA, Verilator
 committed.
 
 The test command is `make ci`. It runs the model's self-checks, then
-`signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants`, then
+`signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants,goals`, then
 synthesis and the flow through placement, the project's flow and floorplan
 checks on the placed database, and `signoff run --early` on it. It takes about
 an hour.
 
 | command | what it does |
 |---|---|
-| `make test` | lock, design, bench, coverage and mutants through `signoff` |
+| `make test` | lock, design, bench, coverage, mutants and goals through `signoff` |
 | `make model-check` | the reference model's self-checks |
 | `make vectors` | regenerates `tests/cases` from the model |
-| `make synth floorplan place global-route` | the flow, each stage from the previous database in `build/flow` |
-| `make check-flow check-floorplan check-slice check-scan check-xcheck` | the project's own checks |
+| `make synth floorplan scan place cts route final gds` | the flow, each stage from the previous one in `build/flow` |
+| `make global-route` | a trial global route of the placed database |
+| `make check-flow check-floorplan check-slice check-scan check-xcheck` | the project's own checks on the placed database |
+| `make check-own` | the project's own checks on the final database |
+| `make clock-report` | insertion delay and skew of the tree, after the tree and after extraction |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to the GDS, `make check-own`, and the whole sign-off run |
+
+A stage of the flow runs again only when the content of what it reads changes:
+its scripts, the constraints, the RTL, or the result of the stage before it.
+The key of each stage is kept in `build/flow/keys`, so a fresh clone or a copied
+build folder does not rebuild a stage whose inputs are the same. Installed tools
+and kit files are not part of the key.
 
 ## Documents
 
