@@ -34,7 +34,7 @@ signoff: gds
 	@if [ -f $(CHECKS)/check-own.failed ]; then echo "signoff: the own checks failed"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/signoff build/checks
+	rm -rf build/flow build/signoff build/checks build/views
 
 check-xcheck:
 	scripts/reset_xcheck.sh

@@ -26,3 +26,23 @@ clock-report: cts
 	if [ -f $(FLOW_BUILD)/8_final.spef ]; then \
 	  CLOCK_DB=$(FLOW_BUILD)/8_final.odb CLOCK_SPEF=$(FLOW_BUILD)/8_final.spef \
 	  CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_final.rpt $(REPORT_CLOCK); fi
+
+VIEWS = $(CURDIR)/build/views
+OPENROAD_VIEWS = env TPD_ROOT=$(CURDIR) TPD_VIEWS=$(VIEWS) openroad -exit -no_init -no_splash -threads 2
+
+.PHONY: views
+
+# each timing model in a session that loads its corner alone
+views: gds
+	+@$(RUN_STAGE) views_slow --after final --reads "flow/corners.tcl flow/views.tcl constraints/func.sdc" \
+	  --writes "$(VIEWS)/tpd_slow.lib $(VIEWS)/tpd.lef" --log $(FLOW_BUILD)/9_views_slow.log -- \
+	  env TPD_CORNERS=slow $(OPENROAD_VIEWS) flow/views.tcl
+	+@$(RUN_STAGE) views_fast --after final --reads "flow/corners.tcl flow/views.tcl constraints/func.sdc" \
+	  --writes $(VIEWS)/tpd_fast.lib --log $(FLOW_BUILD)/9_views_fast.log -- \
+	  env TPD_CORNERS=fast $(OPENROAD_VIEWS) flow/views.tcl
+	cp $(FLOW_BUILD)/8_final.v $(VIEWS)/tpd.v
+	cp $(FLOW_BUILD)/8_final.spef $(VIEWS)/tpd.spef
+	cp $(FLOW_BUILD)/8_final.gds $(VIEWS)/tpd.gds
+	cp constraints/func.sdc $(VIEWS)/tpd_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/tpd_shift.sdc
+	$(OPENROAD_VIEWS) flow/views_check.tcl

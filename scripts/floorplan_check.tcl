@@ -168,6 +168,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# routed wires walked path by path
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -181,9 +186,17 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $layer_top} {
-        fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set layers {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      dict set layers [$path cget -layer] 1
+      while {[$paths getNextShape $path_shape]} {
+        dict set layers [$path_shape cget -layer] 1
+      }
+    }
+    foreach layer [dict keys $layers] {
+      if {[$layer getRoutingLevel] > $layer_top} {
+        fail "net [$net getName] is routed on [$layer getName]"
         break
       }
     }

@@ -79,6 +79,7 @@ an hour.
 | `make clock-report` | insertion delay and skew of the tree, after the tree and after extraction |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the flow to the GDS, `make check-own`, and the whole sign-off run |
+| `make views` | the hand-off views in `build/views`: LEF, Liberty at each corner, netlist, SPEF, GDS and constraints |
 
 A stage of the flow runs again only when the content of what it reads changes:
 its scripts, the constraints, the RTL, or the result of the stage before it.
