@@ -73,3 +73,12 @@ reports.
      - not run
      - not run
      - 23,351 um2 (56%)
+   * - 05
+     - c58f05e
+     - GDS and the whole sign-off
+     - +2.2 ps placed, -16.2 ps at global route, -46.4 ps extracted
+     - 0, -108 ps, -629 ps
+     - +7.2 ps at global route, -3.8 ps extracted (FF)
+     - 0
+     - 0 after routing, sign-off's DRC passes
+     - 23,156 um2 (56%)

@@ -10,45 +10,56 @@ and a list of the four best codewords gives the soft output. The block is
 hardened flat in ASAP7 with nine SRAM macros, LLRs entering on the west edge
 and decisions leaving on the east edge.
 
-![Placed layout](runs/layout.png)
+![Final layout](runs/layout.png)
 
-The picture (drawn by `scripts/layout_picture.py`) shows the placed database
-of run 04: the four channel macros along the north edge and the four extrinsic
+The picture (drawn by `scripts/layout_picture.py`) shows the final database
+of run 05: the four channel macros along the north edge and the four extrinsic
 macros along the south edge, each row in two pairs facing a hatched pin
-channel, the position slices and sorters in the center channel, and the
-pattern unit, the output buffer and the register file in the east region.
+channel, the center channel between them with the position slices, and the
+output buffer in the east region. Every row is filled.
 
 ## Targets and results
 
-The block is not signed off. The RTL, the bench and the flow through global
-route are complete at full size; the clock tree, the routed database, the GDS
-and the full sign-off run are still open. Each figure names the run that made
-it (records in `runs/`, bench figures from `make test`).
+The block is not signed off. Run 05 took the frozen RTL through every stage
+to the GDS with `make signoff` on a clean clone, and the whole sign-off run
+failed on timing and electrical items only. Each miss is a row of
+`signoff/pending` with its figure, and with that list the sign-off ends
+SIGNOFF OPEN. Each figure below names the run that
+made it (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | placed WNS +1.3 ps, TNS 0 (ideal clocks) | 04 |
-| trial goal at placement | WNS no worse than -50 ps | +1.3 ps, met | 04 |
-| global route | no overflow | 0 on every layer; WNS -66.6 ps from the alpha broadcast | 04 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, extracted | 1.0 GHz, setup slack not negative | -46.4 ps on 51 endpoints, TNS -629 ps, missed | 05 |
+| hold at FF, mode func | not negative | -3.8 ps on 6 endpoints, missed | 05 |
+| mode shift, hold and removal | not negative | -56.1 ps hold from `scan_in`, -29.4 ps removal from the resets, missed | 05 |
+| slew | 320 ps | 16 pins up to 361.6 ps at SS, missed | 05 |
+| a buffer on every port | every port that switches | 24 scan ports without one, missed | 05 |
+| clock tree of `clk` | insertion at most 450 ps, skew at most 100 ps, macros 35 to 85 ps early, at SS | 422.9 ps, 66.4 ps, 45.2 to 74.7 ps, met | 05 |
+| port registers near the clock's mean arrival | sign-off's clocks check | met | 05 |
+| global route | no overflow | 0 on every layer | 05 |
+| detailed route and DRC | no violation | 0 after routing; sign-off's DRC and LVS pass | 05 |
+| static IR drop | at most 3% per rail | passes (sign-off's ir check) | 05 |
 | throughput | one block every 512 cycles | 512 | bench `+test=workload` |
 | latency, first beat in to first beat out | fixed, at most 1,700 | 1,600 in every run, spread 0 | bench, all runs |
-| decisions | bit-exact with the model | 11 of 11 bench runs pass | bench |
-| cells | about 50,000 planned, 150,000 size ceiling | 70,125 after synthesis | 04 |
-| utilization at floorplan | 52% | 52%, 55% after placement | 04 |
-| SLVT share | at most 25% of cells | 4.6% | 04 |
-| scan chains | at most 1,000 flops | 12 chains of at most 885 | 04 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make test` |
-| coverage | 90% of lines and branches | met | `make test` |
-| hold at FF, clock skew, IR drop, DRC, LVS | as specified | not run yet | |
+| decisions | bit-exact with the model | 11 of 11 bench runs pass, also on both netlists (gatesim) | 05 |
+| equivalence | final netlist equal to synthesis and RTL | proved (equiv and rtl) | 05 |
+| cells | about 50,000 planned, 150,000 size ceiling | 70,116 after synthesis | 05 |
+| utilization | 52% at the start | 52.04% at the start, 56% routed | 05 |
+| SLVT share | at most 25% of cells | 5.0% | 05 |
+| scan chains | at most 1,000 flops | 12 chains of at most 885, each flushed by the scan shift simulation | 05 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 05 |
+| coverage | 90% of lines and branches | met | 05 |
 
 ## RTL freeze
 
 The RTL is frozen at commit c58f05e, the last commit that changes `rtl/`. The
 runs of the first full pass (run 05) called for no change to it: the alpha
 broadcast, the port buffers, the slice sites and the macro clock branches
-were all mended in the flow. Synthesis of the frozen RTL gives 8,883.0 um2 of
-standard cells and 12,682.9 um2 of macros (eight `fakeram7_64x256` and one
-`fakeregfile_64x64`), both by their LEF footprints. At 52% starting
+were all mended in the flow, and the timing misses that remain are left to
+the back end. Synthesis of the frozen RTL gives 8,883.0 um2 of standard cells
+and 12,682.9 um2 of macros (eight `fakeram7_64x256` and one
+`fakeregfile_64x64`), both by their LEF footprints, as the floorplan stage of
+run 05 reports them. At 52% starting
 utilization and an aspect ratio of 2:1 this gives a core of 287.98 x 143.91 um
 and, with 2.16 um of core spacing on each side, a die of 292.323 x 148.322 um,
 which is 43,358 um2. This outline is fixed from here on.
@@ -100,22 +111,31 @@ design needs.
 ## Status
 
 Closed: the specification and the review table, the bit-exact model and its
-vectors, the RTL of every unit at full size, the bench with eleven runs, the
-mutant and coverage checks, the constraints by mode, the crossings list, and
-the flow through global route with the slice placement, with the project's
-flow, floorplan, slice, scan and reset checks.
+vectors, the RTL at full size and its freeze, the bench with eleven runs, the
+mutant and coverage checks, the constraints by mode, the crossings list, the
+whole flow from a clean checkout to the GDS with the slice placement intact,
+the hand-off views, and the project's own checks on the final database, each
+seen to fail on a planted fault in the sign-off run.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Timing at global route misses by 66.6 ps on one cause, the single
-  `slice_alpha` register that feeds all 64 slices (run 04).
-- One scan input wire breaks the slew limit at placement (run 04).
-- The clock tree, the routed database, the GDS, the hand-off views and the full
-  sign-off run. The back-end scripts exist and were tried on run 02's
-  placement only.
-- Three mutants survive, each with its reason in `runs/mutants.rst`: a clock
-  gate's test enable held at 1 (power only), an alpha bit of the older block
-  that is reloaded before every read, and an extra snapshot request that only
-  lengthens a counter read.
-- The RTL is not frozen.
+- Setup at SS misses by 46.4 ps on 51 endpoints behind `u_front.slice_alpha`,
+  and hold at FF by 3.8 ps on 6 `llr_data` inputs. A repair on the routed
+  database was tried and did not finish (run 05); no ECO stage is in the flow.
+- Mode shift misses hold from `scan_in` and removal from the resets, because
+  the flow repairs hold in mode func only.
+- 16 pins break the slew limit at SS, and the scan ports have no port buffer.
+- With these rows the sign-off run of run 05 ends SIGNOFF OPEN, and
+  `runs/signoff.csv` holds its figures (written by `signoff run --record`),
+  which the record check compares later runs with.
+- The flow has no ECO stage yet, and the clock arrival procedure of
+  `flow/cts.tcl` is repeated in `scripts/figures_check.tcl`.
+- Two mutants survive; both are equal in function to the design, with the
+  reason in `runs/mutants.rst`.
 - The cell count is about 40% over the plan's estimate (run 01 says where).
+- Weaknesses found on the way: the four-state reset simulation cannot see a
+  dropped reset behind an `if` whose condition is unknown, because Icarus then
+  takes the else branch; the RTL bench started from random register values
+  (Verilator's `+verilator+rand+reset+1`) trips the channel port assertion in
+  its first nanosecond, before reset; installed tools and kit files are not
+  part of the flow's stage keys.
