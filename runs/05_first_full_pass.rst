@@ -20,8 +20,10 @@ Synthesis gave the 70,125 cells of run 04, 4,392 of them buffers that abc had
 strung up to ten deep on the wide nets. The single ``slice_alpha`` register,
 which feeds the alpha multiply of all 64 slices, reached its far loads through
 ten of them. ``place.tcl`` now removes abc's buffers before global placement
-and lets repair build each tree by placement, and it puts a buffer on every
-port, so the ``scan_in`` wires no longer break the slew limit.
+and lets repair build each tree by placement, and it puts a buffer on the
+ports with ``buffer_ports``. That command passed the 24 scan ports by, so one
+``scan_in`` wire still breaks the slew limit at placement, and the sign-off
+lists those ports below.
 
 The first trial then stopped in legalization::
 
