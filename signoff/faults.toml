@@ -12,6 +12,12 @@ command = "bash scripts/reset_xcheck.sh"
 says = "XCHECK FAIL: unknown dec_valid"
 
 [[fault]]
+name = "active_reset_unknown"
+patch = "tests/faults/active_reset_unknown.patch"
+command = "bash scripts/reset_xcheck.sh"
+says = "with branches as multiplexers"
+
+[[fault]]
 name = "slice_register_moved"
 build = "openroad -exit -no_init -no_splash -threads 2 tests/faults/move_slice_register.tcl"
 command = "CHECK_DB=build/flow/8_final.odb CHECK_TABLE=build/flow/slice_sites.tsv openroad -exit -no_init -no_splash -threads 2 scripts/slice_check.tcl"
