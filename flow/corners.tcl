@@ -53,3 +53,26 @@ proc read_stage {database {clock_tree_built 0}} {
   read_constraints $clock_tree_built
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 }
+
+# latest arrival of the rising clk at a pin, by corner, in ps
+proc clock_arrivals {pin} {
+  sta::worst_slack_cmd max
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+        dict set found $corner $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc clock_arrival {pin corner} {
+  set found [clock_arrivals $pin]
+  return [expr {[dict exists $found $corner] ? [dict get $found $corner] : ""}]
+}

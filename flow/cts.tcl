@@ -89,23 +89,6 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# latest arrival of the rising clk at a pin, at one corner, in ps
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
-      if {$latest eq "" || [$path arrival] * 1e12 > $latest} {
-        set latest [expr {[$path arrival] * 1e12}]
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
-
 proc mean_arrival {pins corner} {
   set arrivals [lmap pin $pins {
     set arrival [clock_arrival $pin $corner]

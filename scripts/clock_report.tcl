@@ -15,23 +15,6 @@ if {$CLOCK_SPEF ne ""} {
 }
 set block [ord::get_db_block]
 
-# latest arrival of the rising clk at a pin, by corner, in ps
-proc arrivals {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
-        dict set found $corner $time
-      }
-    }
-  }
-  $paths finish
-  return $found
-}
-
 # the gate in front of a clock pin, through the tree's buffers
 proc clock_gate {pin} {
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -49,16 +32,16 @@ set registers {}
 set macros {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    dict set macros [get_full_name $pin] [arrivals $pin]
+    dict set macros [get_full_name $pin] [clock_arrivals $pin]
   } else {
-    dict lappend registers [clock_gate $pin] [arrivals $pin]
+    dict lappend registers [clock_gate $pin] [clock_arrivals $pin]
   }
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {[get_property $pin is_clock] && ![dict exists $macros [get_full_name $pin]]} {
-      dict set macros [get_full_name $pin] [arrivals $pin]
+      dict set macros [get_full_name $pin] [clock_arrivals $pin]
     }
   }
 }

@@ -58,28 +58,11 @@ if {[info exists ::env(FIGURES_CORNER)]} {
   }
   sta::worst_slack_cmd max
 
-  # latest arrival of the rising clk at a pin, in ps
-  proc arrival {pin} {
-    global corner
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
-        if {$latest eq "" || [$path arrival] * 1e12 > $latest} {
-          set latest [expr {[$path arrival] * 1e12}]
-        }
-      }
-    }
-    $paths finish
-    return $latest
-  }
-
   set times {}
   set missing 0
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    set time [arrival $pin]
+    set time [clock_arrival $pin $corner]
     if {$time eq ""} {
       incr missing
     } else {
@@ -98,7 +81,7 @@ if {[info exists ::env(FIGURES_CORNER)]} {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if {[get_property $pin is_clock]} {
-        puts [list figure macro [$inst getName] [get_full_name $pin] [arrival $pin]]
+        puts [list figure macro [$inst getName] [get_full_name $pin] [clock_arrival $pin $corner]]
       }
     }
   }
