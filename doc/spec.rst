@@ -3,7 +3,7 @@ Sillimanite-TPD decoder specification
 
 The Sillimanite-TPD decoder is a soft-output list decoder for a 64 x 64 turbo
 product code. It is hardened as one flat ASAP7 block that runs at 1.0 GHz,
-with about 50,000 standard cells and nine SRAM macros. LLRs enter on the west
+with about 70,000 standard cells and nine SRAM macros. LLRs enter on the west
 edge, decisions leave on the east edge, and the APB3 and scan ports sit on the
 north edge. One block of 4,096 code bits (3,249 payload bits) is accepted every
 512 cycles, which is about 6.3 Gb/s of payload at 1.0 GHz, and every block
@@ -218,8 +218,48 @@ LIST_DEPTH
 ~~~~~~~~~~
 
 ``LIST_DEPTH`` is a parameter of the RTL from 3 to 6. Throughput and latency do
-not depend on it. Its value is set from the first full synthesis so that the
-block comes nearest 50,000 cells, and the run record gives both counts.
+not depend on it. It is 4, the only depth that keeps four-entry lists. Depth 3
+saves about 120 cells (run 01), and depths 5 and 6 decode as 4.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated about 50,000 standard cells. Flat synthesis at
+``LIST_DEPTH`` 4 gives 70,116 cells (run 05), about 40% more, and neither the
+function nor the depth is changed to approach the estimate. The hierarchical
+synthesis of run 01 shows where the cells are.
+
+.. list-table:: Cells per unit, hierarchical synthesis of run 01 at W 39
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - planned cells
+   * - ``u_front``
+     - 50,251
+     - 4,706
+     - 28,000
+   * - ``u_merge``
+     - 15,705
+     - 4,991
+     - 8,000
+   * - ``u_store``
+     - 4,095
+     - 0
+     - 2,000
+   * - ``u_pattern``
+     - 3,269
+     - 563
+     - 10,000
+   * - others
+     - 6,768
+     - 1,649
+     - 5,500
+
+The front end's eight presorters and running lists and the merge's band-end
+serialization and word buffering take the excess, which the plan did not count.
+The pattern unit is smaller than planned. The size check's ceiling stands.
 
 No word accepts more than four patterns. Two accepted patterns differ by a
 codeword that lies within the eight ranked positions, so they differ in at
