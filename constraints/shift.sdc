@@ -20,6 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets at 1 while scan_en is 1. Test mode bypasses their
+# synchronizers, whose first stages are on no chain and are not read in this mode.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -52,9 +56,15 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 4500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
-# clk and pclk stay asynchronous in shift, and chain 11 passes from clk to pclk
-# only through a lockup latch: bound the crossings as in mode func, no hold check
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
-set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
-set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
+# functional data inputs of each clock's flops
+set clk_data [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+set pclk_data [get_pins -of_objects [all_registers -clock pclk] -filter "lib_pin_name == D"]
+
+# The tester drives clk and pclk from one shift clock in phase, so the step of chain 11
+# through its lockup latch into the first pclk flop is timed for setup and hold. The
+# functional data inputs of the other clock's flops are not selected while scan_en is 1,
+# and they keep the bound of mode func without a hold check.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to $pclk_data
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to $clk_data
+set_false_path -hold -from [all_registers -clock clk] -to $pclk_data
+set_false_path -hold -from [all_registers -clock pclk] -to $clk_data

@@ -347,10 +347,37 @@ holds for any ``clk`` period up to 1.9 ns.
 Scan
 ----
 
-In mode shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. Every flop but the nine of the three reset synchronizers is on one
-of 12 chains from ``scan_in[k]`` to ``scan_out[k]``, of at most 1,000 flops
-each. Each chain holds flops of one clock, or of ``clk`` and then ``pclk`` with
-a lockup latch between them. The scan flops have only an inverted output, so
-a chain inverts once for every flop it passes. ``test_mode`` bypasses the reset
-synchronizers and ``scan_en`` opens every clock gate.
+In mode shift the ports are held as below for as long as ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in mode shift
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``clk``, ``pclk``
+     - 100 MHz, both from one tester clock and in phase
+   * - ``rst_n``, ``presetn``
+     - 1
+   * - ``scan_in``
+     - sampled at the rising edge of ``clk``
+   * - ``scan_out``
+     - changes after the rising edge of ``clk``, or of ``pclk`` for
+       ``scan_out[11]``
+
+Every flop but the nine of the three reset synchronizers is on one of 12
+chains from ``scan_in[k]`` to ``scan_out[k]``, of at most 1,000 flops each.
+Each chain holds flops of one clock, or of ``clk`` and then ``pclk`` with a
+lockup latch between them. The latch is open while ``clk`` is low and holds
+the last ``clk`` flop's value across the next rising edge, so the chain moves
+one position per edge through it as it does elsewhere. The scan flops have only
+an inverted output, so a chain inverts once for every flop it passes.
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate.
+
+The tester holds ``rst_n`` and ``presetn`` at 1 during shift, and the timing
+of mode shift takes both as constants rather than delaying the reset nets,
+because with ``test_mode`` at 1 the only flops that a reset still clears
+asynchronously are the first synchronizer stages, which are on no chain and
+are not read in test mode.

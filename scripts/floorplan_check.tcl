@@ -209,7 +209,7 @@ if {![regexp -- {set_routing_layers -signal M2-M7 -clock M4-M7} $text]} {
   fail "the flow does not route signals on M2 to M7"
 }
 
-# scan chains traced from scan_in to scan_out through lockup latches and any buffers that repair added
+# scan chains traced from scan_in to scan_out through lockup latches, port buffers and any buffers that repair added
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -250,6 +250,11 @@ for {set chain 0} {$chain < 12} {incr chain} {
     set inst [lindex $loads 0]
     if {[string match scan_out_gate* [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
+      while {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 2} {
+        set buffer [[lindex [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+        set output [[$buffer findITerm Y] getNet]
+      }
       if {[llength [$output getBTerms]] != 1 || [[lindex [$output getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
         fail "scan chain $chain does not end on scan_out\[$chain\]"
       }
