@@ -140,12 +140,58 @@ input budget leaves 400 ps outside the block.
 Power
 -----
 
-The block's grid ends at M7. Its supply pins are the M7 straps of ``VDD`` and
-``VSS``, and the parent's M8 straps must cross them and connect by V7 vias. The
-static drop budget of the requirements (3% per rail) is shared between the
-block and the parent. The block's own drop is measured with feed points where
-the parent's M8 straps cross its M7 straps. M8 and M9 are left free for the
-parent.
+The block's grid ends at M7, and M8 and M9 are left free for the parent. The
+supply pins are the 27 ``VDD`` and 27 ``VSS`` straps of M7, which run north to
+south from y = 2.151 um to y = 146.079 um. They are 0.544 um wide and repeat
+every 10.8 um, the first ``VDD`` strap centred at x = 5.248 um and each ``VSS``
+strap 1.088 um west of its ``VDD`` strap.
+
+M8 is horizontal in the kit, so the parent's M8 straps run east to west across
+the block and connect to each M7 strap of their net by V7 vias at the
+crossing. The block's drop is analysed with a parent grid of 1.0 um M8 straps
+at a pitch of 21.6 um per rail, two pitches of the block's M7. The first
+``VDD`` strap is centred 10.8 um above the block's south edge, and each
+``VSS`` strap 2.0 um above its ``VDD`` strap. Seven straps of each rail cross
+the block, which gives 189 feed points per rail.
+
+``scripts/power_sources.py`` reads the M7 pins from ``build/flow/8_final.def``
+and writes these crossings to ``signoff/tpd.sources.toml`` as the
+``power.sources`` of the sign-off's ``ir`` check. The parent's pitch, width,
+offset and spacing are options of the script, so it can be run again for the
+parent's actual grid. The check holds each feed point at the supply over a
+square of the strap width on M7, so the drop in the V7 vias, in M8 and above
+them is the parent's.
+
+The drop below was measured by ``signoff run signoff/tpd.toml --only ir`` on
+the final database of run 05, at the typical corner (0.7 V) with the 88.9 mW
+of the sustained workload and the macros at their specified power. The worst
+point is the output buffer macro ``u_output.u_buffer.u_macro`` at
+(273.96, 74.06) um in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - ``VDD``
+     - ``VSS``
+   * - M8 crossings, first ``VDD`` strap at 10.8 um (189 per rail)
+     - 1.91% (13.4 mV)
+     - 1.69% (11.8 mV)
+   * - M8 crossings, first ``VDD`` strap at 21.6 um (162 per rail)
+     - 1.89% (13.2 mV)
+     - 1.66% (11.6 mV)
+   * - every M7 strap over its whole length, for comparison
+     - 1.39% (9.73 mV)
+     - 1.24% (8.69 mV)
+
+The specification's limit of 3% per rail covers the block and the parent
+together, because their drops add. The block takes 2.2% of each rail, which
+the sign-off holds as a goal on ``ir_drop_pct``. This leaves the parent 0.8%
+of each rail from its supply to the V7 vias on the block's straps, which is
+5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The position of the
+parent's grid over the block matters little, because the two positions in the
+table differ by less than 0.03% of the supply. A parent grid with a wider
+pitch or narrower M8 straps needs a new analysis.
 
 Clocks and resets
 -----------------
@@ -161,12 +207,21 @@ Clocks and resets
      - 100 MHz
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
-     - 100 MHz
+     - 100 MHz, in phase with ``clk``
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is synchronized
-inside the block, so the parent needs no synchronizer. Every path between
-``clk`` and ``pclk`` inside the block is a synchronizer or data qualified by
-one, bounded to one core period.
+inside the block, so the parent needs no synchronizer. In mode func every path
+between ``clk`` and ``pclk`` inside the block is a synchronizer or data
+qualified by one, bounded to one core period.
+
+In mode shift the parent drives ``clk`` and ``pclk`` from one tester clock, in
+phase, and holds ``rst_n`` and ``presetn`` at 1. The shift constraints time the
+step of chain 11 from ``clk`` to ``pclk`` through its lockup latch as a
+synchronous path, and keep the bound of mode func on the functional crossings,
+whose data inputs ``scan_en`` deselects. They take both resets as constants
+rather than the flow delaying the reset nets, because with ``test_mode`` at 1
+the only flops that a reset still clears asynchronously are the first
+synchronizer stages, which are on no chain and are not read in test mode.
 
 Timing at the ports
 -------------------

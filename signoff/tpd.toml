@@ -1,4 +1,4 @@
-include = ["signoff/tpd.limits.toml", "signoff/faults.toml"]
+include = ["signoff/tpd.limits.toml", "signoff/faults.toml", "signoff/tpd.sources.toml"]
 design = "design.json"
 
 # the flat block has about 77,000 cells, so every tool gets three times its usual time
@@ -11,6 +11,11 @@ final = "build/flow/8_final"
 synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
+
+# the block's share of the 3% static drop, with the parent's M8 straps as feed points
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
 
 [[mode]]
 name = "func"
