@@ -1,8 +1,9 @@
 SIGNOFF_CONFIG = signoff/tpd.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 CHECKS = build/checks
 
-.PHONY: all test model-check vectors unit ci early signoff clean check-xcheck check-scan check-slice check-own
+.PHONY: all test test-placed model-check vectors unit ci early signoff clean check-xcheck check-scan check-slice check-own
 
 all: place
 
@@ -10,7 +11,12 @@ include flow/stages.mk
 include flow/backend.mk
 
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# the goals take the bench's figures and the die area, which the placed database already has
+test-placed: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D final=$(FLOW_BUILD)/5_place --out build/signoff/test
 
 model-check:
 	python3 model/test_model.py
@@ -24,13 +30,13 @@ unit:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
-ci: model-check test place check-flow check-floorplan early
+ci: model-check test-placed check-flow check-floorplan early
 
 # the sign-off runs even when an own check has failed, so that its report is complete
 signoff: gds
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/check-own.failed
 	@$(MAKE) --no-print-directory check-own || touch $(CHECKS)/check-own.failed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@if [ -f $(CHECKS)/check-own.failed ]; then echo "signoff: the own checks failed"; exit 1; fi
 
 clean:

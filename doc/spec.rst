@@ -547,6 +547,16 @@ The front end's first registers, ``channel_slice[255:0]`` and
 They are the registers that the slice placement script places, bit ``4q + k``
 of each at the site of position ``q`` and bit ``k`` facing the bank data pins.
 
+The merge's store word ``merge_extrinsic[255:0]``, which the extrinsic banks
+write, is left to the placer. Run 07 placed it with the same script, bit
+``4q + k`` at position ``q`` in the four rows beyond the extrinsic read slice.
+The merge gate's branch of the clock tree then stretched across the whole
+channel to reach it, and the skew inside that branch gave a hold slack of
+-50.7 ps at global route on the store word's scan inputs, against +23.7 ps
+with the placement estimate after the tree, from about 90 ps of skew between
+two of its flops. Its write data pins lie in the two pin channels, so the word
+gains little from the slice order.
+
 Clocks, resets and crossings
 ----------------------------
 

@@ -1,18 +1,22 @@
 GDS_ALLOW_EMPTY = fakeram7_.*|fakeregfile_.*
 REPORT_CLOCK = openroad -exit -no_init -no_splash -threads 8 $(CURDIR)/scripts/clock_report.tcl
 
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 cts: place
-	+@$(RUN_STAGE) cts --after place --reads "flow/corners.tcl flow/cts.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) cts --after place --reads "flow/corners.tcl flow/wire_rc.tcl flow/cts.tcl flow/shift_repair.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/6_cts.odb --log $(FLOW_BUILD)/6_cts.log -- $(OPENROAD_STAGE) flow/cts.tcl
 
 route: cts
-	+@$(RUN_STAGE) route --after cts --reads "flow/corners.tcl flow/route.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) route --after cts --reads "flow/corners.tcl flow/wire_rc.tcl flow/route.tcl flow/shift_repair.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/7_route.odb --log $(FLOW_BUILD)/7_route.log -- $(OPENROAD_STAGE) flow/route.tcl
 
-final: route
-	+@$(RUN_STAGE) final --after route --reads "flow/corners.tcl flow/finish.tcl constraints/func.sdc" \
+eco: route
+	+@$(RUN_STAGE) eco --after route --reads "flow/corners.tcl flow/wire_rc.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc" \
+	  --writes $(FLOW_BUILD)/7_eco.odb --log $(FLOW_BUILD)/7_eco.log -- $(OPENROAD_STAGE) flow/eco.tcl
+
+final: eco
+	+@$(RUN_STAGE) final --after eco --reads "flow/corners.tcl flow/wire_rc.tcl flow/finish.tcl constraints/func.sdc" \
 	  --writes "$(addprefix $(FLOW_BUILD)/8_final.,odb def v spef)" --log $(FLOW_BUILD)/8_final.log -- \
 	  $(OPENROAD_STAGE) flow/finish.tcl
 
@@ -34,10 +38,10 @@ OPENROAD_VIEWS = env TPD_ROOT=$(CURDIR) TPD_VIEWS=$(VIEWS) openroad -exit -no_in
 
 # each timing model in a session that loads its corner alone
 views: gds
-	+@$(RUN_STAGE) views_slow --after final --reads "flow/corners.tcl flow/views.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) views_slow --after final --reads "flow/corners.tcl flow/wire_rc.tcl flow/views.tcl constraints/func.sdc" \
 	  --writes "$(VIEWS)/tpd_slow.lib $(VIEWS)/tpd.lef" --log $(FLOW_BUILD)/9_views_slow.log -- \
 	  env TPD_CORNERS=slow $(OPENROAD_VIEWS) flow/views.tcl
-	+@$(RUN_STAGE) views_fast --after final --reads "flow/corners.tcl flow/views.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) views_fast --after final --reads "flow/corners.tcl flow/wire_rc.tcl flow/views.tcl constraints/func.sdc" \
 	  --writes $(VIEWS)/tpd_fast.lib --log $(FLOW_BUILD)/9_views_fast.log -- \
 	  env TPD_CORNERS=fast $(OPENROAD_VIEWS) flow/views.tcl
 	cp $(FLOW_BUILD)/8_final.v $(VIEWS)/tpd.v

@@ -43,12 +43,10 @@ proc read_constraints {clock_tree_built} {
 }
 
 proc read_stage {database {clock_tree_built 0}} {
-  global platform
+  global platform root
   read_db $database
   source $platform/setRC.tcl
-
-  # the platform estimates clock wire at 51 ohm/um; the tree runs on M5, which has 19
-  set_wire_rc -clock -layer M5
+  source $root/flow/wire_rc.tcl
 
   read_constraints $clock_tree_built
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}

@@ -52,7 +52,9 @@ clock_tree_synthesis -root_buf $buffer_cell -buf_list $buffer_cell -sink_cluster
 set_propagated_clock [all_clocks]
 
 # a buffer beside each macro drives its clock pins; a bank gate drives the buffers of
-# its two macros across the center channel, so it is sized up from the RTL's ICGx1
+# its two macros across the center channel, so it is sized up from the RTL's ICGx1 to the
+# largest gate; with ICGx4 and BUFx12 on the way, bank 0's macros could not lead by more
+# than 25 ps (47 ps later than with ICGx8DC and BUFx16f, measured on the tree of run 07)
 set branches {}
 dict for {inst pins} $macro_pins {
   set gate [dict get $macro_gates $inst]
@@ -82,7 +84,7 @@ dict for {inst pins} $macro_pins {
 }
 foreach head [dict keys $branches] {
   if {[string match ICG* [[$head getMaster] getName]]} {
-    $head swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    $head swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
   }
 }
 detailed_placement
@@ -141,7 +143,7 @@ set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set way_cell [$db findMaster BUFx12_ASAP7_75t_L]
+set way_cell [$db findMaster BUFx16f_ASAP7_75t_L]
 set delay_cell [$db findMaster BUFx4_ASAP7_75t_L]
 set chain_pitch [expr {60 * $dbu}]
 set chains {}
@@ -248,9 +250,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# repair at both corners, hold with a margin for extraction
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+# repair at both corners with margins for routing and extraction
+set hold_margin 15
+repair_timing -setup -skip_pin_swap -setup_margin 30
+repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] shift_repair.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_stage $build/7_route.odb 1
+read_stage $build/7_eco.odb 1
 file mkdir $build/reports
 set block [ord::get_db_block]
 

@@ -11,6 +11,12 @@ remove_buffers
 
 # a buffer at every port but the clocks
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+source [file join [file dirname [info script]] scan_ports.tcl]
+
+# a tie cell for each load; the one high tie fed 70 pins across the output buffer's
+# write mask and the reset synchronizers, and repair leaves tie nets alone
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 # slice registers of the front end, by register and bit
 set slices {}
@@ -202,11 +208,12 @@ dict for {key pins} $groups {
 puts "place: [dict size $groups] address buffers at the pin channel mouths"
 estimate_parasitics -placement
 
-# repair at placement
-repair_design
+# repair at placement; the margins cover what routing added to slew and to setup delay
+# over the placement estimate in run 05
+repair_design -slew_margin 15
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 30
 detailed_placement
 check_placement -verbose
 global_connect

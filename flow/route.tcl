@@ -17,10 +17,15 @@ global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
-detailed_placement
+# Extraction took 14 ps of hold from the global-route estimate in run 05, so hold is
+# repaired 15 ps beyond zero; a repair buffer on a net across a macro may lie further
+# from a free site than the placer's default reach.
+repair_design -slew_margin 15
+repair_timing -setup -skip_pin_swap -setup_margin 10
+set hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] shift_repair.tcl]
+detailed_placement -max_displacement {60 30}
 global_route -congestion_report_file $build/reports/7_congestion_repair.rpt -congestion_iterations 20 -verbose
 check_placement -verbose
 global_connect

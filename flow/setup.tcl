@@ -27,6 +27,7 @@ proc read_stage {database} {
   read_db $database
   read_sdc $root/constraints/func.sdc
   source $platform/setRC.tcl
+  source $root/flow/wire_rc.tcl
 
   # the flow leaves the scan enable free, so that repair buffers its tree and sees the
   # shift paths; sign-off holds it at 0 in mode func and at 1 in mode shift

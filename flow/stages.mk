@@ -25,21 +25,21 @@ synth:
 	  sh -c 'rm -rf $(FLOW_BUILD)/orfs && $(ORFS) DONT_USE_CELLS="$(TPD_DONT_USE)" synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v'
 
 floorplan: synth
-	+@$(RUN_STAGE) floorplan --after synth --reads "flow/setup.tcl flow/floorplan.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) floorplan --after synth --reads "flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/2_floorplan.odb --log $(FLOW_BUILD)/2_floorplan.log -- $(OPENROAD_STAGE) flow/floorplan.tcl
-	+@$(RUN_STAGE) pdn --after floorplan --reads "flow/setup.tcl flow/pdn.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) pdn --after floorplan --reads "flow/setup.tcl flow/wire_rc.tcl flow/pdn.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/3_pdn.odb --log $(FLOW_BUILD)/3_pdn.log -- $(OPENROAD_STAGE) flow/pdn.tcl
 
 scan: floorplan
-	+@$(RUN_STAGE) scan --after pdn --reads "flow/setup.tcl flow/scan.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) scan --after pdn --reads "flow/setup.tcl flow/wire_rc.tcl flow/scan.tcl constraints/func.sdc" \
 	  --writes "$(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/scan_chains.tsv" --log $(FLOW_BUILD)/4_scan.log -- $(OPENROAD_STAGE) flow/scan.tcl
 
 place: scan
-	+@$(RUN_STAGE) place --after scan --reads "flow/setup.tcl flow/place.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) place --after scan --reads "flow/setup.tcl flow/wire_rc.tcl flow/place.tcl flow/scan_ports.tcl constraints/func.sdc" \
 	  --writes "$(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/slice_sites.tsv" --log $(FLOW_BUILD)/5_place.log -- $(OPENROAD_STAGE) flow/place.tcl
 
 global-route: place
-	+@$(RUN_STAGE) global_route --after place --reads "flow/setup.tcl flow/global_route.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) global_route --after place --reads "flow/setup.tcl flow/wire_rc.tcl flow/global_route.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/5_place.guide --log $(FLOW_BUILD)/5_global_route.log -- $(OPENROAD_STAGE) flow/global_route.tcl
 
 check-flow: place

@@ -16,7 +16,7 @@ file mkdir $views
 
 read_db $build/8_final.odb
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source $root/flow/wire_rc.tcl
 
 # write_timing_model adds the delay of a clock port's driving cell to every arc, so the
 # model is made from a copy of the constraints of mode func that sets the driving cell
