@@ -82,3 +82,21 @@ reports.
      - 0
      - 0 after routing, sign-off's DRC passes
      - 23,156 um2 (56%)
+   * - 06
+     - 35a415e and the alpha copies of 43fd8bc
+     - global route, stopped in legalization after repair
+     - +13.9 ps placed, +0.1 ps after repair at global route
+     - 0
+     - +9.8 ps after the tree
+     - 0
+     - not run
+     - 22,947 um2 (56%)
+   * - 07
+     - 43fd8bc
+     - global route, stopped in hold repair
+     - +30.2 ps placed, -20.0 ps before and +10.2 ps after repair at global route
+     - 0
+     - +9.9 ps after the tree, -50.7 ps before repair at global route
+     - 0
+     - not run
+     - 22,926 um2 (56%)
