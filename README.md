@@ -73,23 +73,39 @@ command), OpenROAD, Yosys with its built-in `read_slang`, OpenSTA, Verilator
 committed.
 
 The test command is `make ci`. It runs the model's self-checks, then
-`signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants,goals`, then
-synthesis and the flow through placement, the project's flow and floorplan
-checks on the placed database, and `signoff run --early` on it. It takes about
-an hour.
+synthesis and the flow through placement, then
+`signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants,placement,goals`
+on the placed database (the goals need the die area, which placement gives),
+the project's flow and floorplan checks on the placed database, and
+`signoff run --early` on it. It takes about 20 minutes on this machine (22
+minutes for the CI run of run 05).
+
+The runs of this repository used these tool versions, which are not part of
+the stages' keys.
+
+| tool | version |
+|---|---|
+| `signoff` | 1.6d |
+| OpenROAD | 26Q2, with OpenSTA 3.1.0 |
+| Yosys | 0.69+post |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| KLayout | 0.30.8 |
+| Python | 3.11.7 |
 
 | command | what it does |
 |---|---|
-| `make test` | lock, design, bench, coverage, mutants and goals through `signoff` |
+| `make test` | lock, design, bench, coverage and mutants through `signoff` |
+| `make test-placed` | the same with the placement and the goals, on the placed database |
 | `make model-check` | the reference model's self-checks |
 | `make vectors` | regenerates `tests/cases` from the model |
-| `make synth floorplan scan place cts route final gds` | the flow, each stage from the previous one in `build/flow` |
+| `make synth floorplan scan place cts route eco final gds` | the flow, each stage from the previous one in `build/flow` |
 | `make global-route` | a trial global route of the placed database |
 | `make check-flow check-floorplan check-slice check-scan check-xcheck` | the project's own checks on the placed database |
 | `make check-own` | the project's own checks on the final database |
 | `make clock-report` | insertion delay and skew of the tree, after the tree and after extraction |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the flow to the GDS, `make check-own`, and the whole sign-off run |
+| `make signoff` | the flow to the GDS, `make check-own`, and the whole sign-off run; `SIGNOFF_FLAGS=--record` also rewrites `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views`: LEF, Liberty at each corner, netlist, SPEF, GDS and constraints |
 
 A stage of the flow runs again only when the content of what it reads changes:
