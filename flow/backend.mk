@@ -12,7 +12,7 @@ route: cts
 	  --writes $(FLOW_BUILD)/7_route.odb --log $(FLOW_BUILD)/7_route.log -- $(OPENROAD_STAGE) flow/route.tcl
 
 eco: route
-	+@$(RUN_STAGE) eco --after route --reads "flow/corners.tcl flow/wire_rc.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc" \
+	+@$(RUN_STAGE) eco --after route --reads "flow/corners.tcl flow/wire_rc.tcl flow/eco.tcl flow/shift_repair.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/7_eco.odb --log $(FLOW_BUILD)/7_eco.log -- $(OPENROAD_STAGE) flow/eco.tcl
 
 final: eco

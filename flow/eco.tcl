@@ -1,3 +1,230 @@
 source [file join [file dirname [info script]] corners.tcl]
+
+# extraction rewrites every wire and drops the router's patches, so the routed
+# database is extracted in a session of its own and never written after it
+if {[info exists ::env(TPD_ECO_EXTRACT)]} {
+  read_db $build/7_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_route.spef
+  exit
+}
+exec env TPD_ECO_EXTRACT=1 openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+
 read_stage $build/7_route.odb 1
+file mkdir $build/reports
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# timing on the routed wires at each corner
+foreach corner $corners {
+  read_spef -corner $corner $build/7_route.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_eco_electrical_before.rpt
+
+# with every figure met on the routed wires, and a few ps of hold left for the parent's
+# flat timing, the routed database goes on unchanged
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack >= 0 && $hold_slack >= 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "eco: setup, hold, slew and capacitance are met on the routed wires, nothing to repair"
+  write_db $build/7_eco.odb
+  exit
+}
+
+# cells as they stand
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $nets]
+}
+
+# repair on the extracted parasitics with the global router idle: with
+# -start_incremental, rebuffering stops on routes that miss pins (RSZ-0074) and
+# sizing on a missing segment (GRT-0703). read_spef leaves no estimate for the
+# nets that repair changes (EST-0027), so those are estimated from placement
+# while every other net keeps its extracted parasitics
+est::set_parasitics_src placement
+
+# registers and clock gates keep their masters, so that no clock wire changes
+set_dont_use {DFF* SDF* DHL* DLL* ICG*}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] shift_repair.tcl]
+report_worst_slack -max
+report_worst_slack -min
+
+# only new and resized cells move in legalization
+proc same_footprint {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set a [$mterm getBBox]
+    set b [$other getBBox]
+    if {[list [$a xMin] [$a yMin] [$a xMax] [$a yMax]] ne [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location
+  if {$location eq [$inst getLocation] && [same_footprint $master [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets on new, moved or reshaped cells, and nets that gained or lost a pin; a
+# Vt swap keeps the pin shapes, so its wires stay
+set touched {}
+set changed 0
+set new 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  if {![dict exists $before $name]} {
+    incr new
+    foreach {pin net} $nets {
+      dict set touched $net 1
+    }
+    continue
+  }
+  lassign [dict get $before $name] master location orient status old_nets
+  dict unset before $name
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] || ![same_footprint $master [$inst getMaster]]} {
+    incr changed
+    foreach {pin net} [concat $old_nets $nets] {
+      dict set touched $net 1
+    }
+    continue
+  }
+  if {$master ne [$inst getMaster]} {
+    incr changed
+  }
+  if {$old_nets ne $nets} {
+    foreach {pin net} $old_nets {
+      if {![dict exists $nets $pin] || [dict get $nets $pin] ne $net} {
+        dict set touched $net 1
+      }
+    }
+    foreach {pin net} $nets {
+      if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+dict for {name cell} $before {
+  foreach {pin net} [lindex $cell 4] {
+    dict set touched $net 1
+  }
+}
+puts "eco: $new cells added, $changed changed, [dict size $before] removed"
+
+# the wires of the touched nets are taken off, and only those nets are routed
+# globally again, since the incremental router fails on this database
+set rerouted 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: clock net $name would be routed again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  grt::add_net_to_route $net
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -congestion_iterations 20 -verbose
+
+# detailed route; a pin without access point (DRT-1231) can stop it on a net
+# that was not touched, and taking that net's wires off too lets the next
+# attempt reach it. The error's text reaches only the log, hence the tee.
+set route_arguments [list -output_drc $build/reports/7_eco_drc.rpt -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build/reports/7_eco_route_$attempt.log
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_arguments]} message]} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set channel [open $route_log]
+  set lines [lsearch -all -inline [split [read $channel] \n] *DRT-1231*]
+  close $channel
+  foreach line $lines {
+    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/().]+)} $line] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        puts "eco: wires of [$net getName] taken off"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+set channel [open $build/reports/7_eco_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $channel]] routing violations"
+close $channel
+
+global_connect
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 write_db $build/7_eco.odb
+
+# timing on the new wires; the database is out already, since extraction drops the patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/7_eco.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/7_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/7_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_eco_electrical.rpt
+report_design_area
