@@ -16,8 +16,9 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# outline at 52% of the synthesized cells and macros, 2:1 with the long side east-west
-set utilization 52
+# the outline of the RTL freeze: 52% of the frozen RTL's 8,883.0 um2 of cells and
+# 12,682.9 um2 of macros on a 2:1 core with 2.16 um of core spacing. It stays fixed
+# when synthesis changes, so the utilization below is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,8 +30,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, utilization %d%%" $cell_area $macro_area $utilization]
-initialize_floorplan -utilization $utilization -aspect_ratio 0.5 -core_space 2.16 -site asap7sc7p5t
+initialize_floorplan -die_area {0 0 292.323 148.322} -core_area {2.160 2.160 290.142 146.070} -site asap7sc7p5t
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

@@ -52,17 +52,25 @@ made it (records in `runs/`).
 
 ## RTL freeze
 
-The RTL is frozen at commit c58f05e, the last commit that changes `rtl/`. The
-runs of the first full pass (run 05) called for no change to it: the alpha
-broadcast, the port buffers, the slice sites and the macro clock branches
-were all mended in the flow, and the timing misses that remain are left to
-the back end. Synthesis of the frozen RTL gives 8,883.0 um2 of standard cells
+The RTL was frozen at commit c58f05e. One change came after the freeze, at
+commit 43fd8bc: `tpd_front` gives each group of eight slices its own kept copy
+of the alpha register. Run 05 missed setup at SS by 46.4 ps on 51 endpoints,
+every one behind the single `slice_alpha` register that fed the alpha multiply
+of all 64 slices across the channel, and buffering that net in the flow could
+not recover the time. The change adds 35 flops and leaves the schedule,
+latency and function as they were. Bench, coverage, mutants, gatesim and the
+equivalence checks ran on it again in the sign-off run of run 08; bench,
+coverage and mutants had passed on it before (28 of 30 and 20 of 20 mutants,
+the same two survivors).
+
+Synthesis of the frozen RTL gives 8,883.0 um2 of standard cells
 and 12,682.9 um2 of macros (eight `fakeram7_64x256` and one
 `fakeregfile_64x64`), both by their LEF footprints, as the floorplan stage of
 run 05 reports them. At 52% starting
 utilization and an aspect ratio of 2:1 this gives a core of 287.98 x 143.91 um
 and, with 2.16 um of core spacing on each side, a die of 292.323 x 148.322 um,
-which is 43,358 um2. This outline is fixed from here on.
+which is 43,358 um2. This outline is fixed from here on, and the sign-off
+holds it as a goal between 43,300 and 43,400 um2.
 
 ## Using the repository
 
