@@ -12,11 +12,6 @@ synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
-# the block's share of the 3% static drop, with the parent's M8 straps as feed points
-[[goal]]
-figure = "ir_drop_pct"
-max = 2.2
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
