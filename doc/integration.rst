@@ -1,10 +1,413 @@
 Sillimanite-TPD decoder integration notes
 =========================================
 
-The decoder is delivered as one flat hard block. This note gives what the
-parent design needs to place it, feed it and time it. The ports and registers
-themselves are in the interface description (*Sillimanite-TPD decoder
-interface*).
+The decoder is delivered as one flat hard block, and the parent design places
+64 copies of it behind the demapper. Each copy has its own LLR input, decision
+output, APB completer, resets and scan chains, and no copy depends on another.
+This note gives what the parent needs to place, feed and time the copies. The
+ports and registers themselves are in the interface description
+(*Sillimanite-TPD decoder interface*).
+
+Outline and pins
+----------------
+
+The die is 292.323 x 148.322 um (43,358 um2), a 2:1 rectangle with the long
+side east-west. It holds a core of 287.98 x 143.91 um with 2.16 um of core
+spacing on every side. The outline was fixed at RTL freeze and does not follow
+later synthesis. The 64 copies take 2.775 mm2 before the spacing that the
+parent leaves between them.
+
+The signal pins lie on the die boundary. Each is 0.024 um wide and reaches
+0.084 um into the die (0.4 um for ``clk`` and ``rst_n``), and neighbouring
+pins of a group are 0.192 um apart. The positions below are those of the
+placed database of run 08 (``build/flow/5_place.odb``), where
+``flow/floorplan.tcl`` put them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position
+   * - west
+     - ``llr_valid``, ``llr_start``, ``llr_data[0]`` to ``llr_data[31]``, in
+       this order from south to north
+     - M4
+     - y = 66.780 to 73.116 um
+   * - east
+     - ``dec_valid``, ``dec_start``, ``dec_data[0]`` to ``dec_data[7]``, in
+       this order from south to north
+     - M4
+     - y = 74.076 to 75.804 um
+   * - north
+     - ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_out`` and
+       the APB ports but the four bits below
+     - M5
+     - x = 193.308 to 210.972 um
+   * - north
+     - ``scan_in``, and bits 7, 15, 23 and 31 of ``apb_wdata``, which no
+       register uses
+     - M5
+     - x = 285.084 to 287.964 um
+   * - south
+     - ``clk``
+     - M5
+     - x = 146.172 um
+   * - south
+     - ``rst_n``
+     - M5
+     - x = 147.372 um
+   * - north to south
+     - ``VDD``, ``VSS``
+     - M7
+     - 27 straps of each, as given under Power
+
+The floorplan fixes the LLR and decision pins in bit order at the height of
+the center channel, and it gives the north pins a range over the east region.
+The order of the north pins within that range is the pin placer's and can
+change from one run to the next, so the LEF abstract of the delivered
+database is the reference for them.
+
+The west edge should face the demapper, because the LLR input budget leaves
+only 400 ps outside the block, and the east edge the framer. The block keeps
+M1 to M7 to itself over its whole area. M8 and M9 are left to the parent for
+its power grid and for routes across the block.
+
+Power
+-----
+
+The block's grid ends at M7, and M8 and M9 are left free for the parent. The
+supply pins are the 27 ``VDD`` and 27 ``VSS`` straps of M7, which run north to
+south from y = 2.151 um to y = 146.079 um. They are 0.544 um wide and repeat
+every 10.8 um, the first ``VDD`` strap centred at x = 5.248 um and each ``VSS``
+strap 1.088 um west of its ``VDD`` strap.
+
+M8 is horizontal in the kit, so the parent's M8 straps run east to west across
+the block and connect to each M7 strap of their net by V7 vias at the
+crossing. The block's drop is analysed with a parent grid of 1.0 um M8 straps
+at a pitch of 21.6 um per rail, two pitches of the block's M7. The first
+``VDD`` strap is centred 10.8 um above the block's south edge, and each
+``VSS`` strap 2.0 um above its ``VDD`` strap. Seven straps of each rail cross
+the block, which gives 189 feed points per rail.
+
+``scripts/power_sources.py`` reads the M7 pins from ``build/flow/8_final.def``
+and writes these crossings to ``signoff/tpd.sources.toml`` as the
+``power.sources`` of the sign-off's ``ir`` check. The parent's pitch, width,
+offset and spacing are options of the script, so it can be run again for the
+parent's actual grid. The check holds each feed point at the supply over a
+square of the strap width on M7, so the drop in the V7 vias, in M8 and above
+them is the parent's.
+
+The drop below was measured by ``signoff run signoff/tpd.toml --only ir`` on
+the final database of run 05, at the typical corner (0.7 V) with the 88.9 mW
+of the sustained workload and the macros at their specified power. The worst
+point is the output buffer macro ``u_output.u_buffer.u_macro`` at
+(273.96, 74.06) um in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - ``VDD``
+     - ``VSS``
+   * - M8 crossings, first ``VDD`` strap at 10.8 um (189 per rail)
+     - 1.91% (13.4 mV)
+     - 1.69% (11.8 mV)
+   * - M8 crossings, first ``VDD`` strap at 21.6 um (162 per rail)
+     - 1.89% (13.2 mV)
+     - 1.66% (11.6 mV)
+   * - every M7 strap over its whole length, for comparison
+     - 1.39% (9.73 mV)
+     - 1.24% (8.69 mV)
+
+The specification's limit of 3% per rail covers the block and the parent
+together, because their drops add. The block takes 2.2% of each rail, which
+leaves room above the measured figures for a heavier workload, and the parent
+0.8% of each rail from its supply to the V7 vias on the block's straps, which
+is 5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The sign-off holds
+the 3% of the specification, not the block's share, so the share rests on the
+figures of the table. The position of the
+parent's grid over the block matters little, because the two positions in the
+table differ by less than 0.03% of the supply. A parent grid with a wider
+pitch or narrower M8 straps needs a new analysis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - mode func
+     - mode shift
+     - uncertainty, setup and hold
+   * - ``clk``
+     - south edge
+     - 1.0 GHz
+     - 100 MHz, from the tester's shift clock
+     - 30 ps and 8 ps
+   * - ``pclk``
+     - north edge
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz, from the same shift clock, in phase with ``clk``
+     - 200 ps and 8 ps
+
+In mode func the parent may drive ``clk`` and ``pclk`` from unrelated sources.
+Every path between the two inside the block is a synchronizer or data
+qualified by one, and the constraints bound each to one core period without a
+hold check. The LLR and decision ports belong to ``clk``, and the APB ports to
+``pclk``. The uncertainties are those of the constraints, and they must cover
+the jitter of each clock at its pin.
+
+Each clock has its own tree inside the block, which starts at its pin. The
+arcs of the Liberty views count from the clock pins and include that tree, so
+the parent balances its own trees to the clock pins of the copies.
+
+In mode shift one tester clock drives ``clk`` and ``pclk`` at 100 MHz, in
+phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held inactive
+at 1. In functional use ``scan_en``, ``test_mode`` and every bit of
+``scan_in`` must be held at 0, which the constraints of mode func assume.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time,
+without regard to the clocks. Each is caught by a first stage with an
+asynchronous clear, so a pulse of any width counts, and then passes two
+stages of its clock, so the logic enters and leaves reset on clock edges. The
+parent needs no synchronizer. The registers take the synchronized reset
+synchronously, so the clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizers
+     - what it does alone
+   * - ``rst_n``
+     - ``u_core_reset`` on ``clk``, ``u_core_reset_apb`` on ``pclk``
+     - Drops every block in flight, clears the four counters, returns the
+       core's tables to the defaults and holds ``dec_valid``, ``dec_start``
+       and ``dec_data`` at 0. LLR beats are ignored. The register file shows
+       the reset in STATUS bit 1, refuses a commit or a counter read with
+       ``apb_slverr``, and sends the committed set to the core again when
+       the reset ends.
+   * - ``presetn``
+     - ``u_apb_reset`` on ``pclk``
+     - Returns the staging registers and the status to their defaults, and
+       abandons an open transfer with ``apb_ready`` at 0. The committed set
+       and the core's tables stay as they are, and decoding goes on.
+
+A reset reaches the logic behind a synchronizer on that synchronizer's clock.
+If the first rising edge that samples the reset at 0 is edge ``j``, the logic
+is in reset from edge ``j + 2``. If the first edge that samples it at 1 again
+is edge ``k``, the first beat of a block or an APB setup phase is accepted
+from edge ``k + 3`` on. The interface description gives the outcome at the
+ports for each case.
+
+The committed tables return to their defaults only at a ``pclk`` edge at
+which both resets are active. At power-up the parent must therefore hold
+``rst_n`` and ``presetn`` low together over at least one rising edge of
+``pclk``, with both clocks running. Otherwise the end of the core reset sends
+the power-up content of the committed set to the core.
+
+In mode func the constraints bound the path from each reset pin to its first
+stages to 1 ns, without a hold check. ``test_mode`` bypasses the
+synchronizers, so in test mode the reset pins act on the registers directly,
+and the parent holds both at 1 while it shifts.
+
+Timing at the ports
+-------------------
+
+The constraints of mode func (``constraints/func.sdc``) assume the delays
+outside the block, the driving cell and the loads below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block, max and min
+     - driving cell or load
+   * - ``llr_valid``, ``llr_start``, ``llr_data``
+     - ``clk``
+     - input, 400 ps and 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``dec_valid``, ``dec_start``, ``dec_data``
+     - ``clk``
+     - output, 500 ps and 0
+     - 10 fF
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_wdata``
+     - ``pclk``
+     - input, 4,500 ps and 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - ``pclk``
+     - output, 4,500 ps and 0
+     - 5 fF
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 1,000 ps from the pin to the first synchronizer stage
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``clk``, ``pclk``
+     - their own
+     - none
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - none
+     - none, held at 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out``
+     - none
+     - none, 0 while ``test_mode`` is 0
+     - 5 fF
+
+The delays count from the mean arrival of the clock at the block's registers,
+not from the clock pin. An input meets its budget when a parent register
+clocked at the same time as the block's registers launches it and its way to
+the pin takes no more than the maximum delay. The minimum of 0 lets the input
+change as soon as the clock edge has reached the block's registers. An output
+leaves the parent the maximum delay for its way from the pin and the setup of
+its register. The block keeps the rest of the period, 600 ps from the LLR pins
+to the input registers and 500 ps from the output registers to the decision
+pins. The registers at the ports are clocked close to the mean arrival, which
+the sign-off's clocks check holds (met in run 05).
+
+The constraints of mode shift (``constraints/shift.sdc``) give every input and
+output 4.5 ns outside the block at the 10 ns shift period, with the same
+driving cell and 5 fF on every output. The core ports, ``scan_in`` and
+``scan_out[0]`` to ``scan_out[10]`` count from ``clk``, and the APB ports,
+``presetn`` and ``scan_out[11]`` from ``pclk``.
+
+Latency and throughput
+----------------------
+
+A block is 512 beats on consecutive cycles, and the next block may start in
+the cycle after beat 511, so a copy takes at most one block every 512 cycles.
+``dec_start`` is sampled at 1 exactly 1,600 rising edges of ``clk`` after the
+edge that sampled the block's ``llr_start``, whatever the gaps between blocks,
+and blocks leave in the order they came. The framer downstream may rely on
+this latency, which the specification allows up to 1,700 cycles. The
+testbench checks it on every block.
+
+At the stated load each copy receives a block every 520 cycles on average, so
+the 64 copies carry about 400 Gb/s of payload (64 blocks of 3,249 payload
+bits every 520 ns).
+
+Scan chains
+-----------
+
+Every flop of the block is on one of 12 chains from ``scan_in[k]`` to
+``scan_out[k]``, except the nine flops of the three reset synchronizers. The
+table gives the chains of run 08, which ``flow/scan.tcl`` stitched and listed
+in ``build/flow/scan_chains.tsv``. They hold 10,650 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - ``clk`` flops
+     - ``pclk`` flops
+     - length
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 888
+     - 0
+     - 888
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 888
+     - 0
+     - 888
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 888
+     - 0
+     - 888
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 888
+     - 0
+     - 888
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 888
+     - 0
+     - 888
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 888
+     - 0
+     - 888
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 888
+     - 0
+     - 888
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 888
+     - 0
+     - 888
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 888
+     - 0
+     - 888
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 888
+     - 0
+     - 888
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 882
+     - 0
+     - 882
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 715, then the lockup latch ``scan_lockup11``
+     - 173
+     - 888
+
+Chains 0 to 10 are strips of ``clk`` flops in order from west to east. Chain
+11 takes the easternmost ``clk`` flops, then the lockup latch, then every
+``pclk`` flop. It is the only chain that ends on ``pclk`` flops, so
+``scan_out[11]`` changes after the rising edge of ``pclk`` and the other
+outputs after that of ``clk``. The latch is open while ``clk`` is low and
+holds the last ``clk`` flop's value across the next rising edge, so the chain
+moves one position per edge through it as it does elsewhere. The constraints
+of mode shift time this step into the first ``pclk`` flop as a synchronous
+path. Every chain starts on a ``clk`` flop, so every ``scan_in`` bit is
+sampled by ``clk``.
+
+The scan flops have only an inverted output, so a chain inverts once for
+every flop it passes. Every length is even, so a value leaves ``scan_out[k]``
+as it entered ``scan_in[k]``. A full load takes 888 shift cycles, which is
+8.88 us at 100 MHz. Outside test mode a gate on ``test_mode`` holds each
+``scan_out`` at 0. The 64 copies have 768 chains. The port settings of mode
+shift are given in the interface description.
+
+What rests on estimates
+-----------------------
+
+The SRAM macros (``fakeram7_64x256`` and ``fakeregfile_64x64``) have a
+Liberty view at the typical corner only, which the flow uses at the slow and
+the fast corner alike. The constraints of both modes derate the macros' delays
+by 10% early and late, against 5% for the standard cells. Every timing figure
+on a path through a macro is therefore an estimate at either corner, which
+covers the reads into the slice registers, the writes into the macros and the
+hold of the macro inputs. Every port path starts or ends at a register, so the
+arcs of the block's Liberty views pass no macro.
+
+The Liberty views of the block are of mode func only. Scan shift at the parent
+is timed on the block's netlist and SPEF with ``constraints/shift.sdc``. The
+drop analysis under Power counts each macro at the power that the
+specification gives it, not at a measured figure.
 
 Hand-off views
 --------------
@@ -51,13 +454,11 @@ fails when a view does not agree with the final database.
      - committed
      - ``model/tpd_model.py``
 
-The LEF abstract has the size of the die, 292.323 x 148.322 um. Each port is a
-pin with the shape and layer that it has in the block: the LLR ports on M4 at
-the west edge, the decision ports on M4 at the east edge, the APB, scan and
-``test_mode`` ports on M5 at the north edge, and ``clk`` and ``rst_n`` on M5
-at the south edge. The supply pins ``VDD`` and ``VSS`` are the M7 straps of
-the grid. M1 to M7 are obstructed over the whole block, because its signals
-are routed up to M7, and M8 and M9 are left free for the parent.
+The LEF abstract has the size of the die, and each port is a pin with the
+shape and layer that it has in the block, as given under Outline and pins. The
+supply pins ``VDD`` and ``VSS`` are the M7 straps of the grid. M1 to M7 are
+obstructed over the whole block, because its signals are routed up to M7, and
+M8 and M9 are left free for the parent.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
 of its own, which loads only its corner (``TPD_CORNERS=slow`` or
@@ -126,123 +527,3 @@ ports and ``VDD`` and ``VSS``. A fast view written from the same database with
 both corners loaded had 408.2 ps from ``clk`` to ``dec_valid`` against
 249.6 ps in its own session, and the operating point of the slow corner. The
 check rejected it.
-
-Placement and pins
-------------------
-
-The block is a 2:1 rectangle with the long side east-west. The LLR pins are on
-the west edge, next to the demapper, and the decision pins on the east edge.
-The APB, scan and ``test_mode`` pins are on the north edge over the east part
-of the block, and ``clk`` and ``rst_n`` are at the middle of the south edge.
-The block should be placed with its west edge toward the demapper, because the
-input budget leaves 400 ps outside the block.
-
-Power
------
-
-The block's grid ends at M7, and M8 and M9 are left free for the parent. The
-supply pins are the 27 ``VDD`` and 27 ``VSS`` straps of M7, which run north to
-south from y = 2.151 um to y = 146.079 um. They are 0.544 um wide and repeat
-every 10.8 um, the first ``VDD`` strap centred at x = 5.248 um and each ``VSS``
-strap 1.088 um west of its ``VDD`` strap.
-
-M8 is horizontal in the kit, so the parent's M8 straps run east to west across
-the block and connect to each M7 strap of their net by V7 vias at the
-crossing. The block's drop is analysed with a parent grid of 1.0 um M8 straps
-at a pitch of 21.6 um per rail, two pitches of the block's M7. The first
-``VDD`` strap is centred 10.8 um above the block's south edge, and each
-``VSS`` strap 2.0 um above its ``VDD`` strap. Seven straps of each rail cross
-the block, which gives 189 feed points per rail.
-
-``scripts/power_sources.py`` reads the M7 pins from ``build/flow/8_final.def``
-and writes these crossings to ``signoff/tpd.sources.toml`` as the
-``power.sources`` of the sign-off's ``ir`` check. The parent's pitch, width,
-offset and spacing are options of the script, so it can be run again for the
-parent's actual grid. The check holds each feed point at the supply over a
-square of the strap width on M7, so the drop in the V7 vias, in M8 and above
-them is the parent's.
-
-The drop below was measured by ``signoff run signoff/tpd.toml --only ir`` on
-the final database of run 05, at the typical corner (0.7 V) with the 88.9 mW
-of the sustained workload and the macros at their specified power. The worst
-point is the output buffer macro ``u_output.u_buffer.u_macro`` at
-(273.96, 74.06) um in every case.
-
-.. list-table::
-   :header-rows: 1
-
-   * - feed points
-     - ``VDD``
-     - ``VSS``
-   * - M8 crossings, first ``VDD`` strap at 10.8 um (189 per rail)
-     - 1.91% (13.4 mV)
-     - 1.69% (11.8 mV)
-   * - M8 crossings, first ``VDD`` strap at 21.6 um (162 per rail)
-     - 1.89% (13.2 mV)
-     - 1.66% (11.6 mV)
-   * - every M7 strap over its whole length, for comparison
-     - 1.39% (9.73 mV)
-     - 1.24% (8.69 mV)
-
-The specification's limit of 3% per rail covers the block and the parent
-together, because their drops add. The block takes 2.2% of each rail, which
-leaves room above the measured figures for a heavier workload, and the parent
-0.8% of each rail from its supply to the V7 vias on the block's straps, which
-is 5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The sign-off holds
-the 3% of the specification, not the block's share, so the share rests on the
-figures of the table. The position of the
-parent's grid over the block matters little, because the two positions in the
-table differ by less than 0.03% of the supply. A parent grid with a wider
-pitch or narrower M8 straps needs a new analysis.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - mode func
-     - mode shift
-   * - ``clk``
-     - 1.0 GHz
-     - 100 MHz
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``
-     - 100 MHz, in phase with ``clk``
-
-``rst_n`` and ``presetn`` may be asserted asynchronously. Each is synchronized
-inside the block, so the parent needs no synchronizer. In mode func every path
-between ``clk`` and ``pclk`` inside the block is a synchronizer or data
-qualified by one, bounded to one core period.
-
-In mode shift the parent drives ``clk`` and ``pclk`` from one tester clock, in
-phase, and holds ``rst_n`` and ``presetn`` at 1. The shift constraints time the
-step of chain 11 from ``clk`` to ``pclk`` through its lockup latch as a
-synchronous path, and keep the bound of mode func on the functional crossings,
-whose data inputs ``scan_en`` deselects. They take both resets as constants
-rather than the flow delaying the reset nets, because with ``test_mode`` at 1
-the only flops that a reset still clears asynchronously are the first
-synchronizer stages, which are on no chain and are not read in test mode.
-
-Timing at the ports
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget outside the block
-     - first or last register
-   * - ``llr_*``
-     - 400 ps input delay
-     - input registers at the west edge
-   * - ``dec_*``
-     - 500 ps output delay
-     - output registers at the east edge
-   * - ``apb_*``
-     - 4.5 ns on each side
-     - APB register file under the north pins
-
-A block leaves exactly 1,600 ``clk`` cycles after it entered, whatever the gap
-between blocks, and the framer downstream may rely on that.

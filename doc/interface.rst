@@ -85,7 +85,7 @@ Ports
      - ``scan_in``
      - 12
      - in
-     - scan chain inputs
+     - scan chain inputs, 0 in functional use
    * - north
      - ``scan_out``
      - 12
@@ -98,10 +98,11 @@ Ports
      - core clock and active-low reset
 
 Every input is sampled at the rising edge of its clock (``pclk`` for the APB
-ports and ``presetn``, ``clk`` for the rest), and every output changes only
-after a rising edge of its clock. In the RTL ``scan_out`` is 0. Scan insertion
-connects it to the last flop of each chain, so in the netlist it follows that
-flop in every mode and has no functional meaning.
+ports and ``presetn``, ``clk`` for the rest, and ``rst_n`` by both clocks
+through its synchronizers), and every output changes only after a rising edge
+of its clock. In the RTL ``scan_out`` is 0. Scan insertion connects it to the
+last flop of each chain through a gate with ``test_mode``, so in the netlist it
+follows that flop while ``test_mode`` is 1 and is 0 in functional use.
 
 LLR input
 ---------
