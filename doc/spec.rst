@@ -623,7 +623,7 @@ center channel 50.3 um high and the east region 99.0 um wide (placement run
    * - center channel, about 50 um high
      - the 64 position slices of ``tpd_front`` and ``tpd_merge`` in position
        order, then the sorters
-   * - east region, about 85 um
+   * - east region, about 99 um
      - ``tpd_pattern``, ``tpd_output`` with the output buffer and the dec pins,
        and ``tpd_regs`` under the APB and scan pins of the north edge
 
