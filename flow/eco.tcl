@@ -27,6 +27,64 @@ report_tns -min
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_eco_electrical_before.rpt
 
+# Each macro chain was tuned on the placement estimate, which in run 08 put the far banks'
+# macros up to 16 ps later than the extracted wires do. A chain whose macros lead the
+# registers' mean by more than 80 ps at SS has its delay buffers swapped to RVT one at a
+# time, nearest the branch first, which keeps their footprint, pins and wires.
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set arrivals [lmap pin $register_pins {
+  set arrival [clock_arrival $pin slow]
+  expr {$arrival eq "" ? [continue] : $arrival}
+}]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+proc macro_clock_pins {head} {
+  set found {}
+  set pending [list $head]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          lappend found [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+          lappend pending $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_delay(\d+)$} [$inst getName] -> head index] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+    dict lappend chains $head [list $index $inst]
+  }
+}
+set slow_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+dict for {head buffers} $chains {
+  set pins [macro_clock_pins [$block findInst $head]]
+  if {[llength $pins] == 0} continue
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set lead [expr {$register_mean - [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow}]]}]
+    puts [format "eco: macros of %s lead the registers by %.1f ps at SS" $head $lead]
+    if {$lead <= 80} break
+    [lindex $entry 1] swapMaster $slow_buffer
+    puts "eco: [[lindex $entry 1] getName] swapped to [$slow_buffer getName]"
+  }
+  puts [format "eco: macros of %s lead the registers by %.1f ps at SS after the swaps" $head \
+    [expr {$register_mean - [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow}]]}]]
+}
+
 # with every figure met on the routed wires, and a few ps of hold left for the parent's
 # flat timing, the routed database goes on unchanged
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
