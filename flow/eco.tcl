@@ -85,6 +85,34 @@ dict for {head buffers} $chains {
     [expr {$register_mean - [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow}]]}]]
 }
 
+# Hold from each scan input as mode shift times it. Where it misses on the extracted wires,
+# the single-load buffers on the path are swapped to RVT one at a time, which keeps their
+# footprint, pins and wires. A miss left after that is repaired below only when mode func
+# needs a repair too.
+set scan_inputs [get_ports scan_in*]
+unset_case_analysis $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+foreach path_end [find_timing_paths -path_delay min -from $scan_inputs -group_path_count 12 -endpoint_path_count 1 -slack_max 3] {
+  set endpoint [[$path_end vertex] pin]
+  set buffers {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUFx\d+f?_ASAP7_75t)_L$} [[$inst getMaster] getName] -> stem] && [llength [[$iterm getNet] getITerms]] == 2} {
+      lappend buffers [list $inst [[ord::get_db] findMaster ${stem}_R]]
+    }
+  }
+  foreach entry $buffers {
+    lassign $entry inst master
+    if {[get_property $endpoint slack_min] >= 3 || $master eq "NULL"} continue
+    puts "eco: [$inst getName] swapped to [$master getName] for hold at [get_full_name $endpoint]"
+    $inst swapMaster $master
+  }
+  puts [format "eco: hold from the scan inputs at %s is %.1f ps" [get_full_name $endpoint] [get_property $endpoint slack_min]]
+}
+read_constraints 1
+
 # with every figure met on the routed wires, and a few ps of hold left for the parent's
 # flat timing, the routed database goes on unchanged
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
