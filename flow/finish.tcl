@@ -4,8 +4,9 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 
 # fill every row; plain fillers only, because decap cells added after routing can
-# break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# break spacing to the wires, and of each flavor, since the filler beside a cell must
+# match its implant and the ECO stage swaps some buffers to RVT
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 
