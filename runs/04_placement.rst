@@ -100,8 +100,8 @@ as the interface states. The four-state reset simulation of the same RTL
 One slew violation is left at placement, on the unbuffered wire from
 ``scan_in`` on the north edge to the first flop of its chain (645 ps against
 320 ps); repair_design leaves it, and it is listed as open. The whole
-``.ci/run`` took about 35 minutes on 15 cores. ``runs/layout.png`` is this
-placement, drawn by ``scripts/layout_picture.py``.
+``.ci/run`` took about 35 minutes on 15 cores. ``runs/layout.png`` showed this
+placement then; it now shows the final database of run 08.
 
 A trial clock tree
 ------------------

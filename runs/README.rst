@@ -100,3 +100,12 @@ reports.
      - 0
      - not run
      - 22,926 um2 (56%)
+   * - 08
+     - 43fd8bc
+     - GDS and the whole sign-off, SIGNOFF OPEN
+     - +30.8 ps placed, +4.5 ps at global route, +4.1 ps extracted
+     - 0
+     - +2.1 ps extracted (FF, func), -0.65 ps in mode shift (FF)
+     - 0
+     - none from the router, one M4 spacing in sign-off's DRC
+     - 23,141 um2 (56%)
