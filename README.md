@@ -176,3 +176,9 @@ Open, each with its figure in `signoff/pending`:
   the ECO stage rewired 22 clock trunk nets in a trial on run 05's database,
   though the stage touches none; the views are of mode func only and rest on
   the macros' typical view.
+- Repeated code left in the flow, since changing a stage script would have
+  meant a new run: the retry on a pin without access point (DRT-1231) stands
+  in both `flow/route.tcl` and `flow/eco.tcl`, and the closing extraction in
+  both `flow/eco.tcl` and `flow/finish.tcl`. The retry of `flow/route.tcl`
+  looks for the pin in the caught message, which holds only the message's
+  number, so it cannot find it; the ECO stage reads the router's log instead.
