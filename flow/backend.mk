@@ -8,15 +8,15 @@ cts: place
 	  --writes $(FLOW_BUILD)/6_cts.odb --log $(FLOW_BUILD)/6_cts.log -- $(OPENROAD_STAGE) flow/cts.tcl
 
 route: cts
-	+@$(RUN_STAGE) route --after cts --reads "flow/corners.tcl flow/wire_rc.tcl flow/route.tcl flow/shift_repair.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) route --after cts --reads "flow/corners.tcl flow/wire_rc.tcl flow/route.tcl flow/routing.tcl flow/shift_repair.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/7_route.odb --log $(FLOW_BUILD)/7_route.log -- $(OPENROAD_STAGE) flow/route.tcl
 
 eco: route
-	+@$(RUN_STAGE) eco --after route --reads "flow/corners.tcl flow/wire_rc.tcl flow/eco.tcl flow/shift_repair.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) eco --after route --reads "flow/corners.tcl flow/wire_rc.tcl flow/eco.tcl flow/routing.tcl flow/shift_repair.tcl constraints/func.sdc" \
 	  --writes $(FLOW_BUILD)/7_eco.odb --log $(FLOW_BUILD)/7_eco.log -- $(OPENROAD_STAGE) flow/eco.tcl
 
 final: eco
-	+@$(RUN_STAGE) final --after eco --reads "flow/corners.tcl flow/wire_rc.tcl flow/finish.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) final --after eco --reads "flow/corners.tcl flow/wire_rc.tcl flow/finish.tcl flow/routing.tcl constraints/func.sdc" \
 	  --writes "$(addprefix $(FLOW_BUILD)/8_final.,odb def v spef)" --log $(FLOW_BUILD)/8_final.log -- \
 	  $(OPENROAD_STAGE) flow/finish.tcl
 
@@ -37,11 +37,16 @@ OPENROAD_VIEWS = env TPD_ROOT=$(CURDIR) TPD_VIEWS=$(VIEWS) openroad -exit -no_in
 .PHONY: views
 
 # each timing model in a session that loads its corner alone
+VIEW_READS = flow/corners.tcl flow/wire_rc.tcl flow/views.tcl constraints/func.sdc
+
 views: gds
-	+@$(RUN_STAGE) views_slow --after final --reads "flow/corners.tcl flow/wire_rc.tcl flow/views.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) views_slow --after final --reads "$(VIEW_READS)" \
 	  --writes "$(VIEWS)/tpd_slow.lib $(VIEWS)/tpd.lef" --log $(FLOW_BUILD)/9_views_slow.log -- \
 	  env TPD_CORNERS=slow $(OPENROAD_VIEWS) flow/views.tcl
-	+@$(RUN_STAGE) views_fast --after final --reads "flow/corners.tcl flow/wire_rc.tcl flow/views.tcl constraints/func.sdc" \
+	+@$(RUN_STAGE) views_typical --after final --reads "$(VIEW_READS)" \
+	  --writes $(VIEWS)/tpd_typical.lib --log $(FLOW_BUILD)/9_views_typical.log -- \
+	  env TPD_CORNERS=typical $(OPENROAD_VIEWS) flow/views.tcl
+	+@$(RUN_STAGE) views_fast --after final --reads "$(VIEW_READS)" \
 	  --writes $(VIEWS)/tpd_fast.lib --log $(FLOW_BUILD)/9_views_fast.log -- \
 	  env TPD_CORNERS=fast $(OPENROAD_VIEWS) flow/views.tcl
 	cp $(FLOW_BUILD)/8_final.v $(VIEWS)/tpd.v

@@ -7,7 +7,8 @@ if {[info exists ::env(TPD_BUILD)]} {
 }
 file mkdir $build
 
-# slow corner for setup, fast corner for hold; a report may load one of them alone
+# slow corner for setup, fast corner for hold; a report or a timing view may load one
+# corner alone, the typical one too
 if {[info exists ::env(TPD_CORNERS)]} {
   set corners $::env(TPD_CORNERS)
 } else {
@@ -16,7 +17,7 @@ if {[info exists ::env(TPD_CORNERS)]} {
 define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz

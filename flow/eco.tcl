@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-# extraction rewrites every wire and drops the router's patches, so the routed
-# database is extracted in a session of its own and never written after it
+source [file join [file dirname [info script]] routing.tcl]
+
+# The routed database is checked and extracted in a session of its own and never written
+# after it. The router's full check takes about 30 GB, which the session frees on exit.
 if {[info exists ::env(TPD_ECO_EXTRACT)]} {
   read_db $build/7_route.odb
+  drt::check_drc -output_file $build/reports/7_eco_rules.rpt -marker_name eco_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/7_route.spef
@@ -90,6 +93,7 @@ dict for {head buffers} $chains {
 # footprint, pins and wires. A miss left after that is repaired below only when mode func
 # needs a repair too.
 set scan_inputs [get_ports scan_in*]
+set scan_hold_misses {}
 unset_case_analysis $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 foreach path_end [find_timing_paths -path_delay min -from $scan_inputs -group_path_count 12 -endpoint_path_count 1 -slack_max 3] {
@@ -109,16 +113,27 @@ foreach path_end [find_timing_paths -path_delay min -from $scan_inputs -group_pa
     puts "eco: [$inst getName] swapped to [$master getName] for hold at [get_full_name $endpoint]"
     $inst swapMaster $master
   }
-  puts [format "eco: hold from the scan inputs at %s is %.1f ps" [get_full_name $endpoint] [get_property $endpoint slack_min]]
+  set slack [get_property $endpoint slack_min]
+  puts [format "eco: hold from the scan inputs at %s is %.1f ps" [get_full_name $endpoint] $slack]
+  if {$slack < 2} {
+    lappend scan_hold_misses [get_full_name $endpoint]
+  }
 }
 read_constraints 1
 
-# with every figure met on the routed wires, and a few ps of hold left for the parent's
-# flat timing, the routed database goes on unchanged
+# In run 08 the router's own passes ended clean while its full check found an M4 spacing
+# between a signal wire and a supply via, so each signal net that shares a marker with a
+# supply shape has its wires taken off and is routed again below.
+set rule_nets [supply_marker_nets $build/reports/7_eco_rules.rpt]
+puts "eco: [llength $rule_nets] signal nets share a routing marker with a supply shape: [lmap net $rule_nets {$net getName}]"
+
+# with every figure met on the routed wires, a few ps of hold left for the parent's flat
+# timing, and no routing marker, the routed database goes on unchanged
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0 && $hold_slack >= 2 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  puts "eco: setup, hold, slew and capacitance are met on the routed wires, nothing to repair"
+set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_slack >= 0 && $hold_slack >= 2 && $electrical_violations == 0 && [llength $scan_hold_misses] == 0 && [llength $rule_nets] == 0} {
+  puts "eco: setup, hold, slew, capacitance and the routing rules are met on the routed wires, nothing to repair"
   write_db $build/7_eco.odb
   exit
 }
@@ -143,13 +158,39 @@ foreach inst [$block getInsts] {
 # while every other net keeps its extracted parasitics
 est::set_parasitics_src placement
 
-# registers and clock gates keep their masters, so that no clock wire changes
+# Registers and clock gates keep their masters, so that no clock wire changes. Only what
+# misses is repaired, since every repair adds cells and wires to route again.
 set_dont_use {DFF* SDF* DHL* DLL* ICG*}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
-source [file join [file dirname [info script]] shift_repair.tcl]
+if {$electrical_violations > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 5
+}
+if {$hold_slack < 2} {
+  repair_timing -hold -hold_margin 5
+}
+
+# A scan input's hold miss left after the swaps gets one RVT buffer in front of its scan
+# pin. Repair over mode shift would also buffer every func endpoint under its margin.
+if {[llength $scan_hold_misses]} {
+  unset_case_analysis $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+  set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name $scan_hold_misses {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell [$hold_buffer getName] -load_pins [get_pins $name] \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -buffer_name eco_scan_hold$index -net_name eco_scan_hold${index}_net
+    puts [format "eco: eco_scan_hold%d in front of %s, hold from the scan inputs now %.1f ps" $index $name \
+      [get_property [get_pins $name] slack_min]]
+    incr index
+  }
+  read_constraints 1
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -242,6 +283,9 @@ dict for {name cell} $before {
   }
 }
 puts "eco: $new cells added, $changed changed, [dict size $before] removed"
+foreach net $rule_nets {
+  dict set touched [$net getName] 1
+}
 
 # the wires of the touched nets are taken off, and only those nets are routed
 # globally again, since the incremental router fails on this database
@@ -263,31 +307,7 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 global_route -congestion_iterations 20 -verbose
 
-# detailed route; a pin without access point (DRT-1231) can stop it on a net
-# that was not touched, and taking that net's wires off too lets the next
-# attempt reach it. The error's text reaches only the log, hence the tee.
-set route_arguments [list -output_drc $build/reports/7_eco_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $build/reports/7_eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route {*}$route_arguments]} message]} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set channel [open $route_log]
-  set lines [lsearch -all -inline [split [read $channel] \n] *DRT-1231*]
-  close $channel
-  foreach line $lines {
-    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/().]+)} $line] {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        puts "eco: wires of [$net getName] taken off"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
+detailed_route_with_retry $build/reports/7_eco_route [list -output_drc $build/reports/7_eco_drc.rpt -verbose 1]
 set channel [open $build/reports/7_eco_drc.rpt]
 puts "eco: [regexp -all {violation type} [read $channel]] routing violations"
 close $channel
@@ -299,18 +319,6 @@ if {![design_is_routed]} {
 write_db $build/7_eco.odb
 
 # timing on the new wires; the database is out already, since extraction drops the patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/7_eco.spef
-}
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/7_eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/7_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_eco_electrical.rpt
+extract_corners $build/7_eco.spef
+report_extracted $build/reports/7_eco
 report_design_area

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 read_stage $build/7_eco.odb 1
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -43,17 +44,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # extraction, then each corner's own parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/8_final.spef
-}
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/8_final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/8_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_final_electrical.rpt
+extract_corners $build/8_final.spef
+report_extracted $build/reports/8_final
 report_design_area

@@ -49,27 +49,11 @@ if {$setup_slack < -50 || $hold_slack < 0} {
   error [format "route: setup slack %.1f ps and hold slack %.1f ps at global route, too far for detailed routing" $setup_slack $hold_slack]
 }
 
-# detailed route; a pin that the router finds no access point for (DRT-1231) stops it, and
-# taking the wires off that pin's net lets the next attempt reach it again
+# detailed route
+source [file join [file dirname [info script]] routing.tcl]
 set route_arguments [list -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-set block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_arguments} message]} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "route: attempt $attempt stopped: $message"
-  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/().]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "route: wires of [$net getName] taken off"
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+detailed_route_with_retry $build/reports/7_route_detailed $route_arguments
 
 # antennas; the ASAP7 technology LEF has no antenna rules, so this is expected to find none
 if {[check_antennas -report_file $build/reports/7_antennas.rpt]} {

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # with several corners loaded, write_timing_model puts the slow clock tree into the
 # fast model's clock-to-output arcs, which would hide hold misses at the parent
 if {[llength $corners] != 1} {
-  error "views: load one corner (TPD_CORNERS=slow or TPD_CORNERS=fast), not $corners"
+  error "views: load one corner (TPD_CORNERS=slow, typical or fast), not $corners"
 }
 set corner [lindex $corners 0]
 
@@ -18,17 +18,15 @@ read_db $build/8_final.odb
 source $platform/setRC.tcl
 source $root/flow/wire_rc.tcl
 
-# write_timing_model adds the delay of a clock port's driving cell to every arc, so the
-# model is made from a copy of the constraints of mode func that sets the driving cell
-# on the inputs other than the clocks
+# write_timing_model adds the delay of a port's driving cell to its arcs, and the parent
+# drives the ports with cells of its own, so the model is made from a copy of the
+# constraints of mode func without set_driving_cell
 set sdc_file [open $root/constraints/func.sdc]
 set sdc [read $sdc_file]
 close $sdc_file
-regsub -all -line {^(set_driving_cell .*) \[all_inputs\]$} $sdc {\1 [all_inputs -no_clocks]} sdc
-foreach line [split $sdc "\n"] {
-  if {[string match set_driving_cell* $line] && ![string match {*\[all_inputs -no_clocks\]} $line]} {
-    error "views: func.sdc has '$line', which may reach a clock port"
-  }
+regsub -all -line {^\s*set_driving_cell\s.*$} $sdc "" sdc
+if {[string match *set_driving_cell* $sdc]} {
+  error "views: func.sdc sets a port driver on a line that is not a set_driving_cell command of its own"
 }
 set sdc_file [open $build/views_func.sdc w]
 puts -nonewline $sdc_file $sdc
