@@ -32,8 +32,9 @@ early: place
 
 ci: model-check test-placed check-flow check-floorplan early
 
-# the sign-off runs even when an own check has failed, so that its report is complete
-signoff: gds
+# the sign-off runs even when an own check has failed, so that its report is complete; it
+# compares the committed views with the ones that views has just built
+signoff: views
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/check-own.failed
 	@$(MAKE) --no-print-directory check-own || touch $(CHECKS)/check-own.failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -428,6 +428,9 @@ fails when a view does not agree with the final database.
    * - Liberty, slow corner (SS, 0.63 V, 100 C)
      - ``make views``
      - ``build/views/tpd_slow.lib``
+   * - Liberty, typical corner (TT, 0.7 V, 25 C)
+     - ``make views``
+     - ``build/views/tpd_typical.lib``
    * - Liberty, fast corner (FF, 0.77 V, 0 C)
      - ``make views``
      - ``build/views/tpd_fast.lib``
@@ -461,22 +464,25 @@ obstructed over the whole block, because its signals are routed up to M7, and
 M8 and M9 are left free for the parent.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
-of its own, which loads only its corner (``TPD_CORNERS=slow`` or
-``TPD_CORNERS=fast`` in ``flow/views.tcl``). With both corners loaded, the fast
-view takes the slow clock tree into its clock-to-output arcs and the slow
-operating point, and it would hide hold misses at the parent. Both views
-are of mode func, with the extracted parasitics of ``8_final.spef``.
+of its own, which loads only its corner (``TPD_CORNERS=slow``, ``typical`` or
+``fast`` in ``flow/views.tcl``). With several corners loaded, the fast view
+takes the slow clock tree into its clock-to-output arcs and the slow operating
+point, and it would hide hold misses at the parent. The three views are of
+mode func, with the extracted parasitics of ``8_final.spef``.
 
 The constraints of mode func set a ``BUFx4_ASAP7_75t_R`` driving cell on every
-input, ``clk`` and ``pclk`` included, and ``write_timing_model`` would add that
-cell's delay on the clock port to every arc of the view. The views are
-therefore made from a copy of ``constraints/func.sdc``,
-``build/flow/views_func.sdc``, that sets the driving cell on the inputs other
-than the clocks. The committed constraints and the sign-off are unchanged. On
-the final database of run 05, the driving cell would have moved the ``clk``
-tree path of the slow view from 238.0 to 377.4 ps up to 291.5 to 423.5 ps,
-and made every clock-to-output arc of ``clk`` 55.5 ps longer and those of
-``pclk`` 10.3 ps longer.
+input, and ``write_timing_model`` would add that cell's delay to the arcs of
+each port, on the clock ports to every arc of the view. The parent drives the
+ports with cells of its own, so the views are made from a copy of
+``constraints/func.sdc``, ``build/flow/views_func.sdc``, without any
+``set_driving_cell``. The committed constraints and the sign-off are
+unchanged. On the final database of run 05, the driving cell on the clock
+ports alone would have moved the ``clk`` tree path of the slow view from
+238.0 to 377.4 ps up to 291.5 to 423.5 ps, and made every clock-to-output arc
+of ``clk`` 55.5 ps longer and those of ``pclk`` 10.3 ps longer.
+
+ASAP7 has one extraction corner, so one SPEF serves the three corners, and
+``build/views/tpd.spef`` is the parasitics of each.
 
 Mode func holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0, so these
 pins and ``scan_out`` have no arcs in the views, and neither have the four
@@ -489,7 +495,7 @@ they apply to the block's netlist and not to the Liberty views.
 
 The check reads the abstract back into OpenROAD and compares its size and
 each pin's name, use and layers with the final database. It requires
-obstructions over the whole block on M1 to M7 and none above. It reads both
+obstructions over the whole block on M1 to M7 and none above. It reads the three
 Liberty views into OpenSTA and requires every port as a pin, the operating
 point of the corner, and every clock-to-output arc of the fast view to be
 shorter than the slow one by at least the difference of the two views'

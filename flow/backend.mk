@@ -1,7 +1,7 @@
 GDS_ALLOW_EMPTY = fakeram7_.*|fakeregfile_.*
 REPORT_CLOCK = openroad -exit -no_init -no_splash -threads 8 $(CURDIR)/scripts/clock_report.tcl
 
-.PHONY: cts route eco final gds clock-report
+.PHONY: cts route eco final gds clock-report port-report
 
 cts: place
 	+@$(RUN_STAGE) cts --after place --reads "flow/corners.tcl flow/wire_rc.tcl flow/cts.tcl flow/shift_repair.tcl constraints/func.sdc" \
@@ -30,6 +30,10 @@ clock-report: cts
 	if [ -f $(FLOW_BUILD)/8_final.spef ]; then \
 	  CLOCK_DB=$(FLOW_BUILD)/8_final.odb CLOCK_SPEF=$(FLOW_BUILD)/8_final.spef \
 	  CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_final.rpt $(REPORT_CLOCK); fi
+
+# worst slack of the port paths at each corner on the extracted final database
+port-report: final
+	openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/scripts/port_report.tcl
 
 VIEWS = $(CURDIR)/build/views
 OPENROAD_VIEWS = env TPD_ROOT=$(CURDIR) TPD_VIEWS=$(VIEWS) openroad -exit -no_init -no_splash -threads 2

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] routing.tcl]
 # after it. The router's full check takes about 30 GB, which the session frees on exit.
 if {[info exists ::env(TPD_ECO_EXTRACT)]} {
   read_db $build/7_route.odb
+  file mkdir $build/reports
   drt::check_drc -output_file $build/reports/7_eco_rules.rpt -marker_name eco_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -125,9 +125,9 @@ proc read_model {file_name} {
   return $model
 }
 
-# timing models, at the operating points of the kit's SS and FF libraries
-set operating_points {slow {0.63 100} fast {0.77 0}}
-foreach corner {slow fast} {
+# timing models, at the operating points of the kit's SS, TT and FF libraries
+set operating_points {slow {0.63 100} typical {0.7 25} fast {0.77 0}}
+foreach corner {slow typical fast} {
   set file_name $views/tpd_$corner.lib
   set model($corner) [dict create arcs {} tree {}]
   if {[catch {read_liberty $file_name} message]} {
@@ -231,5 +231,5 @@ set summary [lmap clock [lsort [dict keys $shortest]] {
   format "%s %.1f ps slow and %.1f ps fast, at least %.1f ps beyond the tree difference" \
     $clock [dict get $shortest $clock slow] [dict get $shortest $clock fast] [dict get $excess $clock]
 }]
-puts [format "VIEWS PASS: tpd.lef is %.3f x %.3f um with %d pins, both Liberty models have them, shortest clock-to-output %s" \
+puts [format "VIEWS PASS: tpd.lef is %.3f x %.3f um with %d pins, the three Liberty models have them, shortest clock-to-output %s" \
   [expr {double([$master getWidth]) / $microns}] [expr {double([$master getHeight]) / $microns}] [dict size $pins] [join $summary ", "]]

@@ -121,8 +121,9 @@ the stages' keys.
 | `make check-own` | the project's own checks on the final database |
 | `make clock-report` | insertion delay and skew of the tree, after the tree and after extraction |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the flow to the GDS, `make check-own`, and the whole sign-off run; `SIGNOFF_FLAGS=--record` also rewrites `runs/signoff.csv` |
-| `make views` | the hand-off views in `build/views`: LEF, Liberty at each corner, netlist, SPEF, GDS and constraints |
+| `make port-report` | worst setup and hold slack of the port paths at SS, TT and FF on the extracted final database |
+| `make views` | the hand-off views in `build/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and constraints, with their check |
+| `make signoff` | the flow to the GDS, the views, `make check-own`, and the whole sign-off run; `SIGNOFF_FLAGS=--record` also rewrites `runs/signoff.csv` |
 
 A stage of the flow runs again only when the content of what it reads changes:
 its scripts, the constraints, the RTL, or the result of the stage before it.
