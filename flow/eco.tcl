@@ -13,6 +13,43 @@ if {[info exists ::env(TPD_ECO_EXTRACT)]} {
   write_spef $build/7_route.spef
   exit
 }
+
+# A net rerouted alone keeps the guides of the route stage, and every other wire stays. A
+# global route in this stage gives every net new guides: in a trial on run 08's database
+# the router then rewired clock trunks, routed this net over supply vias on M6, and ended
+# with 111 violations.
+if {[info exists ::env(TPD_ECO_REROUTE)]} {
+  read_db $build/7_eco.odb
+  set block [ord::get_db_block]
+  file delete $build/7_eco_rerouted.odb
+  set boxes {}
+  foreach name $::env(TPD_ECO_REROUTE) {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route_with_retry $build/reports/7_eco_reroute [list -output_drc $build/reports/7_eco_reroute_drc.rpt -verbose 1]
+  set channel [open $build/reports/7_eco_reroute_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+
+  # the router's full check over the rerouted nets' guides
+  set margin [expr {[$block getDbUnitsPerMicron] * 2}]
+  set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin}]]
+  drt::check_drc -box $area -output_file $build/reports/7_eco_reroute_rules.rpt -marker_name eco_reroute_rules
+  set supply_nets [supply_marker_nets $build/reports/7_eco_reroute_rules.rpt]
+  puts "eco: $violations routing violations after the reroute, and [llength $supply_nets] signal nets share a marker with a supply shape over the rerouted nets' guides"
+  if {$violations == 0 && [llength $supply_nets] == 0 && [design_is_routed]} {
+    write_db $build/7_eco_rerouted.odb
+  }
+  exit
+}
 exec env TPD_ECO_EXTRACT=1 openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
 
 read_stage $build/7_route.odb 1
@@ -89,6 +126,28 @@ dict for {head buffers} $chains {
     [expr {$register_mean - [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow}]]}]]
 }
 
+# a twin with the same size and pin shapes keeps every wire
+proc same_footprint {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set a [$mterm getBBox]
+    set b [$other getBBox]
+    if {[list [$a xMin] [$a yMin] [$a xMax] [$a yMax]] ne [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Hold from each scan input as mode shift times it. Where it misses on the extracted wires,
 # the single-load buffers on the path are swapped to RVT one at a time, which keeps their
 # footprint, pins and wires. A miss left after that is repaired below only when mode func
@@ -97,8 +156,10 @@ set scan_inputs [get_ports scan_in*]
 set scan_hold_misses {}
 unset_case_analysis $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+
+# the paths are read out first, since a swap frees the search's path ends
+set candidates {}
 foreach path_end [find_timing_paths -path_delay min -from $scan_inputs -group_path_count 12 -endpoint_path_count 1 -slack_max 3] {
-  set endpoint [[$path_end vertex] pin]
   set buffers {}
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -108,11 +169,28 @@ foreach path_end [find_timing_paths -path_delay min -from $scan_inputs -group_pa
       lappend buffers [list $inst [[ord::get_db] findMaster ${stem}_R]]
     }
   }
+  lappend candidates [list [get_full_name [[$path_end vertex] pin]] $buffers]
+}
+foreach candidate $candidates {
+  lassign $candidate endpoint_name buffers
+  set endpoint [get_pins $endpoint_name]
   foreach entry $buffers {
     lassign $entry inst master
     if {[get_property $endpoint slack_min] >= 3 || $master eq "NULL"} continue
     puts "eco: [$inst getName] swapped to [$master getName] for hold at [get_full_name $endpoint]"
     $inst swapMaster $master
+  }
+
+  # The endpoint's register goes to its RVT twin if that keeps the footprint. On run 08's
+  # final database this took the scan input's hold from -0.4 to +2.9 ps with the
+  # register's own setup paths over 350 ps.
+  set register [[sta::sta_to_db_pin $endpoint] getInst]
+  if {[get_property $endpoint slack_min] < 2 && [regexp {^(\w+_ASAP7_75t)_S?L$} [[$register getMaster] getName] -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}_R]
+    if {$twin ne "NULL" && [same_footprint [$register getMaster] $twin]} {
+      puts "eco: [$register getName] swapped to [$twin getName] for hold at [get_full_name $endpoint]"
+      $register swapMaster $twin
+    }
   }
   set slack [get_property $endpoint slack_min]
   puts [format "eco: hold from the scan inputs at %s is %.1f ps" [get_full_name $endpoint] $slack]
@@ -124,18 +202,31 @@ read_constraints 1
 
 # In run 08 the router's own passes ended clean while its full check found an M4 spacing
 # between a signal wire and a supply via, so each signal net that shares a marker with a
-# supply shape has its wires taken off and is routed again below.
+# supply shape has its wires taken off and is routed again, alone when nothing else needs
+# repair and with the repaired nets otherwise.
 set rule_nets [supply_marker_nets $build/reports/7_eco_rules.rpt]
 puts "eco: [llength $rule_nets] signal nets share a routing marker with a supply shape: [lmap net $rule_nets {$net getName}]"
 
-# with every figure met on the routed wires, a few ps of hold left for the parent's flat
-# timing, and no routing marker, the routed database goes on unchanged
+# with every figure met on the routed wires and a few ps of hold left for the parent's
+# flat timing, the routed database goes on without new cells
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack >= 0 && $hold_slack >= 2 && $electrical_violations == 0 && [llength $scan_hold_misses] == 0 && [llength $rule_nets] == 0} {
-  puts "eco: setup, hold, slew, capacitance and the routing rules are met on the routed wires, nothing to repair"
+if {$setup_slack >= 0 && $hold_slack >= 2 && $electrical_violations == 0 && [llength $scan_hold_misses] == 0} {
+  puts "eco: setup, hold, slew and capacitance are met on the routed wires, nothing to repair"
   write_db $build/7_eco.odb
+
+  # the nets at supply markers are rerouted in a session of their own, whose database
+  # is taken only when its route is clean
+  if {[llength $rule_nets]} {
+    exec env TPD_ECO_REROUTE=[lmap net $rule_nets {$net getName}] openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+    if {[file exists $build/7_eco_rerouted.odb]} {
+      file rename -force $build/7_eco_rerouted.odb $build/7_eco.odb
+      puts "eco: the rerouted database is taken"
+    } else {
+      puts "eco: the reroute was not clean, and the database goes on with the nets as routed"
+    }
+  }
   exit
 }
 
@@ -196,26 +287,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # only new and resized cells move in legalization
-proc same_footprint {old new} {
-  if {$old eq $new} {
-    return 1
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set a [$mterm getBBox]
-    set b [$other getBBox]
-    if {[list [$a xMin] [$a yMin] [$a xMax] [$a yMax]] ne [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
-      return 0
-    }
-  }
-  return 1
-}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
