@@ -77,3 +77,12 @@ reason = "lockup latch where a scan chain passes from clk to pclk"
 what = "unread_input"
 names = ["apb_wdata[7]", "apb_wdata[15]", "apb_wdata[23]", "apb_wdata[31]"]
 reason = "bit 7 of each byte is reserved in every writable register of the map"
+
+# the committed hand-off views, which make views writes from the final database
+[[rebuilt]]
+committed = "views/tpd.lef"
+built = "build/views/tpd.lef"
+
+[[rebuilt]]
+committed = "views/tpd_*.lib"
+built = "build/views/tpd_*.lib"
