@@ -274,7 +274,43 @@ leaves the parent the maximum delay for its way from the pin and the setup of
 its register. The block keeps the rest of the period, 600 ps from the LLR pins
 to the input registers and 500 ps from the output registers to the decision
 pins. The registers at the ports are clocked close to the mean arrival, which
-the sign-off's clocks check holds (met in run 05).
+the sign-off's clocks check holds (met in run 05 and run 09).
+
+The slack that the block leaves on its port paths is below, from
+``make port-report`` on the extracted final database of run 09, in mode func
+with the budgets above. Hold is the margin that a parent's flat timing may
+take before a port path misses. For the LLR inputs, with 7.9 ps at FF, a
+parent register that launches an input may be clocked at most 7.9 ps ahead of
+the block's mean arrival, plus the delay of its way to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at SS
+     - hold at TT
+     - hold at FF
+   * - from ``llr_valid``, ``llr_start``, ``llr_data``
+     - 353.5 ps
+     - 29.7 ps
+     - 17.8 ps
+     - 7.9 ps
+   * - from the APB inputs
+     - 4,673.1 ps
+     - 44.3 ps
+     - 27.4 ps
+     - 16.8 ps
+   * - to ``dec_valid``, ``dec_start``, ``dec_data``
+     - 349.2 ps
+     - 83.0 ps
+     - 54.6 ps
+     - 36.6 ps
+   * - to ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - 5,159.3 ps
+     - 89.2 ps
+     - 60.7 ps
+     - 43.4 ps
 
 The constraints of mode shift (``constraints/shift.sdc``) give every input and
 output 4.5 ns outside the block at the 10 ns shift period, with the same
@@ -503,33 +539,42 @@ earliest clock tree paths. A fast view written with both corners loaded fails
 this.
 
 The views below were made by ``flow/views.tcl`` from the final database and
-SPEF of run 05 (commit 76b83e9), and they pass the check. The delays below are at the smallest load of the
-tables, 1.44 fF.
+SPEF of run 09 (commit f63a50d), and they pass the check. The LEF abstract
+and the three Liberty files of that run are committed under ``views/``, and
+the sign-off's rebuilt check compares them with the ones that ``make views``
+has just built. The delays below are at the smallest load of the tables,
+1.44 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``tpd_slow.lib``
+     - ``tpd_typical.lib``
      - ``tpd_fast.lib``
    * - operating point
      - 0.63 V, 100 C
+     - 0.7 V, 25 C
      - 0.77 V, 0 C
    * - ``clk`` tree path, earliest to latest register
-     - 238.0 to 377.4 ps
-     - 143.7 to 238.6 ps
+     - 240.1 to 372.7 ps
+     - 182.8 to 283.6 ps
+     - 149.2 to 233.0 ps
    * - ``pclk`` tree path
-     - 61.5 to 75.0 ps
-     - 37.5 to 43.9 ps
+     - 61.6 to 75.3 ps
+     - 46.0 to 54.8 ps
+     - 37.3 to 44.1 ps
    * - ``clk`` to ``dec_*``
-     - 401.5 to 429.9 ps
-     - 243.5 to 258.5 ps
+     - 406.1 to 423.4 ps
+     - 305.8 to 315.1 ps
+     - 246.6 to 253.8 ps
    * - ``pclk`` to ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - 162.5 to 189.4 ps
-     - 90.0 to 103.2 ps
+     - 165.2 to 190.6 ps
+     - 118.6 to 135.6 ps
+     - 91.5 to 103.9 ps
 
-The abstract of run 05 is 292.323 x 148.322 um with 157 pins, the 155 signal
-ports and ``VDD`` and ``VSS``. A fast view written from the same database with
+The abstract of run 09 is 292.323 x 148.322 um with 157 pins, the 155 signal
+ports and ``VDD`` and ``VSS``. On run 05's database, a fast view written with
 both corners loaded had 408.2 ps from ``clk`` to ``dec_valid`` against
 249.6 ps in its own session, and the operating point of the slow corner. The
 check rejected it.

@@ -8,7 +8,7 @@ tpd,core_area_um2,41443.5
 tpd,die_area_um2,43357.9
 tpd,excepted_endpoints,540
 tpd,exceptions,16
-tpd,hold_slack_ns,-0.000652
+tpd,hold_slack_ns,0.002097
 tpd,max_delays_ns,1
 tpd,period_ns,1
 tpd,power_mw,89.1842
