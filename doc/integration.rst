@@ -278,10 +278,13 @@ the sign-off's clocks check holds (met in run 05 and run 09).
 
 The slack that the block leaves on its port paths is below, from
 ``make port-report`` on the extracted final database of run 09, in mode func
-with the budgets above. Hold is the margin that a parent's flat timing may
-take before a port path misses. For the LLR inputs, with 7.9 ps at FF, a
-parent register that launches an input may be clocked at most 7.9 ps ahead of
-the block's mean arrival, plus the delay of its way to the pin.
+with the budgets above and each corner in a session of its own. Hold is the
+margin that a parent's flat timing may take before a port path misses. The
+sign-off's timing of the same run is tighter on the LLR inputs: its worst hold
+at FF in mode func, +2.1 ps, is the path from ``llr_data[19]`` to its input
+register, where the report below gives 6.0 ps for the group. A parent
+register that launches an LLR input may therefore be clocked at most about
+2 ps ahead of the block's mean arrival, plus the delay of its way to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +297,8 @@ the block's mean arrival, plus the delay of its way to the pin.
    * - from ``llr_valid``, ``llr_start``, ``llr_data``
      - 353.5 ps
      - 29.7 ps
-     - 17.8 ps
-     - 7.9 ps
+     - 16.4 ps
+     - 6.0 ps
    * - from the APB inputs
      - 4,673.1 ps
      - 44.3 ps
@@ -304,8 +307,8 @@ the block's mean arrival, plus the delay of its way to the pin.
    * - to ``dec_valid``, ``dec_start``, ``dec_data``
      - 349.2 ps
      - 83.0 ps
-     - 54.6 ps
-     - 36.6 ps
+     - 56.0 ps
+     - 38.5 ps
    * - to ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - 5,159.3 ps
      - 89.2 ps

@@ -109,3 +109,12 @@ reports.
      - 0
      - none from the router, one M4 spacing in sign-off's DRC
      - 23,141 um2 (56%)
+   * - 09
+     - 43fd8bc
+     - GDS, views and the whole sign-off, release 1.0
+     - +30.8 ps placed, +4.5 ps at global route, +4.1 ps extracted
+     - 0
+     - +2.1 ps extracted (FF), both modes
+     - 0
+     - none from the router, one M4 spacing in sign-off's DRC
+     - 23,141 um2 (56%)
