@@ -197,6 +197,23 @@ The release bars allow no open row, so the M4 spacing that the ordinary
 sign-off holds open fails there. The DRC deck ran on 90 of the die's 450
 windows in each sign-off, as the sign-off samples them.
 
+A third reroute
+---------------
+
+Both reroutes stopped on a pin without access point that the route stage's
+session never met, and both left wires against supply shapes, so the third
+reroute repeated what the route stage's session does before its detailed
+route. In a scratch session on run 09's ``7_eco.odb`` at 8 threads it set the
+routing layers (``set_routing_layers -signal M2-M7 -clock M4-M7``), ran
+``pin_access``, took the wires off ``net9947`` and ran ``detailed_route``. The
+router stopped 8 minutes into its first iteration with 70 violations::
+
+   [ERROR DRT-1231] Pin u_front.second_slot\[2\]\[143\]$_DFF_P_/SE does not have access point
+
+The miss therefore stays with three reroutes made. The next thing to try is
+a check and reroute inside the route stage's own session, where the router
+kept clear of the supply shapes, which needs a new route stage and sign-off.
+
 Port paths
 ----------
 

@@ -69,8 +69,9 @@ setup and hold paths of run 09 pass no macro.
 Release 1.0 is the commit that adds this section. Its stage inputs, views and
 sign-off configuration are those of commit c16a341, at which the release runs
 below were made. The commits after c16a341 change only the README, the
-integration notes, the run records and `scripts/port_report.tcl`, which no
-stage of the flow and no check of the sign-off reads. It hands over the GDS, the LEF
+integration notes, the run records, `scripts/port_report.tcl`, which no stage
+of the flow and no check of the sign-off reads, and the reason text of the
+rows in `signoff/pending`. It hands over the GDS, the LEF
 abstract, the netlist, the SDC of both modes, the slice placement script and
 the reference model, with Liberty at SS, TT and FF and the SPEF, all built by
 `make views` (see the integration notes). The LEF abstract and the three
@@ -204,15 +205,18 @@ Open, each with its figure in `signoff/pending`:
 - One M4 spacing between `net9947` and the M4 landing of a VDD via stack at
   (132.30, 62.39) um breaks the DRC deck's M4.S.1 and the routing rules. The
   router's own passes report nothing there, and its full check marks it. The
-  ECO stage rerouted the net twice, once after a global route of every net (a
-  trial on run 08's database) and once alone with the route stage's guides
-  (run 09). Both routes ended with violations, 111 and 70, among them the net
-  shorted to the VSS strap on M6 and clock trunk nets that neither route
-  touched against the supply rails, so the stage kept the net as routed. The
-  third attempt, a check and reroute inside the route stage's own session,
-  where the router kept clear of the supply shapes, was not run, since it
-  needs a new route stage and sign-off, about two hours, which did not fit
-  before the release.
+  net was rerouted three times on the routed database: by the ECO stage after
+  a global route of every net (a trial on run 08's database), by the ECO stage
+  alone with the route stage's guides (run 09), and in a scratch session on
+  run 09's ECO database that first set the route stage's routing layers and
+  ran its pin access. Each route ended with violations, 111, 70 and 70, among
+  them the net shorted to the VSS strap on M6 and clock trunk nets that no
+  route touched against the supply rails, and each stopped once on the same
+  pin without access point (DRT-1231), which the route stage's own session
+  never met. So the stage keeps the net as routed. What limits it is the
+  router in a new session on this database; a check and reroute inside the
+  route stage's session is the next thing to try, and needs a new route stage
+  and sign-off of about two hours.
 - With this row the sign-off of run 09 ends SIGNOFF OPEN, and
   `runs/signoff.csv` holds its figures (written by `signoff run --record`),
   which the record check compares later runs with. `signoff run --release`
