@@ -139,8 +139,9 @@ synthesis and the flow through placement, then
 `signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants,placement,goals`
 on the placed database (the goals need the die area, which placement gives),
 the project's flow and floorplan checks on the placed database, and
-`signoff run --early` on it. It takes about 15 minutes on this machine (15 min
-7 s for a dry run of `.ci/run` on commit c1ea052 with an empty home folder).
+`signoff run --early` on it. It takes about 15 minutes on this machine
+(17 min 3 s for a dry run of `.ci/run` on commit 765187b with an empty home
+folder, beside a detailed route at 8 threads).
 
 The runs of this repository used these tool versions, which are not part of
 the stages' keys.
