@@ -14,42 +14,6 @@ if {[info exists ::env(TPD_ECO_EXTRACT)]} {
   exit
 }
 
-# A net rerouted alone keeps the guides of the route stage, and every other wire stays. A
-# global route in this stage gives every net new guides: in a trial on run 08's database
-# the router then rewired clock trunks, routed this net over supply vias on M6, and ended
-# with 111 violations.
-if {[info exists ::env(TPD_ECO_REROUTE)]} {
-  read_db $build/7_eco.odb
-  set block [ord::get_db_block]
-  file delete $build/7_eco_rerouted.odb
-  set boxes {}
-  foreach name $::env(TPD_ECO_REROUTE) {
-    set net [$block findNet $name]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route_with_retry $build/reports/7_eco_reroute [list -output_drc $build/reports/7_eco_reroute_drc.rpt -verbose 1]
-  set channel [open $build/reports/7_eco_reroute_drc.rpt]
-  set violations [regexp -all {violation type} [read $channel]]
-  close $channel
-
-  # the router's full check over the rerouted nets' guides
-  set margin [expr {[$block getDbUnitsPerMicron] * 2}]
-  set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin}] \
-    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin}]]
-  drt::check_drc -box $area -output_file $build/reports/7_eco_reroute_rules.rpt -marker_name eco_reroute_rules
-  set supply_nets [supply_marker_nets $build/reports/7_eco_reroute_rules.rpt]
-  puts "eco: $violations routing violations after the reroute, and [llength $supply_nets] signal nets share a marker with a supply shape over the rerouted nets' guides"
-  if {$violations == 0 && [llength $supply_nets] == 0 && [design_is_routed]} {
-    write_db $build/7_eco_rerouted.odb
-  }
-  exit
-}
 exec env TPD_ECO_EXTRACT=1 openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
 
 read_stage $build/7_route.odb 1
@@ -200,12 +164,97 @@ foreach candidate $candidates {
 }
 read_constraints 1
 
-# In run 08 the router's own passes ended clean while its full check found an M4 spacing
-# between a signal wire and a supply via, so each signal net that shares a marker with a
-# supply shape has its wires taken off and is routed again, alone when nothing else needs
-# repair and with the repaired nets otherwise.
+# In runs 08 and 09 the router's own passes ended clean while its full check found an M4
+# spacing between a signal wire and a supply via. The nets that share a marker with a
+# supply shape are listed here, and the wire edit below mends the one that is known.
 set rule_nets [supply_marker_nets $build/reports/7_eco_rules.rpt]
 puts "eco: [llength $rule_nets] signal nets share a routing marker with a supply shape: [lmap net $rule_nets {$net getName}]"
+
+# The edit runs through the net's DEF text: write_def, change the lines, take the wires
+# off and read the net back. It is applied only where every listed line is found, and
+# kept only when the router's check over the area finds no marker with the net or a
+# supply in it; otherwise the net's wires are read back as they were.
+proc edit_net_wires {name area substitutions} {
+  global build
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    puts "eco: wire edit of $name not applied, the net has no wires"
+    return 0
+  }
+  set def_file $build/reports/7_eco_wires.def
+  write_def $def_file
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set head [string range $text 0 [string first "\nCOMPONENTS " $text]]
+  set first [string first "\n    - $name " $text]
+  if {$first < 0} {
+    error "eco: net $name is not in $def_file"
+  }
+  set last [string first ";\n" $text $first]
+  set entry [string range $text [expr {$first + 1}] [expr {$last + 1}]]
+  unset text
+  set edited $entry
+  foreach {old new} $substitutions {
+    if {[string first $old $edited] < 0} {
+      puts "eco: wire edit of $name not applied, its wires have no line '[string trim $old]'"
+      return 0
+    }
+    set edited [string map [list $old $new] $edited]
+  }
+
+  set header [lsearch -all -inline -regexp [split $head \n] {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) }]
+  foreach {stem body} [list original $entry edited $edited] {
+    set channel [open $build/reports/7_eco_wires_$stem.def w]
+    puts $channel [join $header \n]
+    puts $channel "NETS 1 ;\n$body\nEND NETS\nEND DESIGN"
+    close $channel
+  }
+  odb::dbWire_destroy [$net getWire]
+  read_def -floorplan_initialize $build/reports/7_eco_wires_edited.def
+
+  # the router's check around the edit
+  set units [$block getDbUnitsPerMicron]
+  set box [lmap value $area {expr {round($value * $units)}}]
+  drt::check_drc -box $box -output_file $build/reports/7_eco_wires_rules.rpt -marker_name eco_wires
+  set channel [open $build/reports/7_eco_wires_rules.rpt]
+  set markers [lrange [split [read $channel] "\n"] 0 end]
+  close $channel
+  set sources [lmap line [lsearch -all -inline $markers "*srcs:*"] {regexp -all -inline {net:\S+} $line}]
+  set hits 0
+  foreach source $sources {
+    foreach token $source {
+      set other [$block findNet [string map {\\ {}} [string range $token 4 end]]]
+      if {$other eq $net || ($other ne "NULL" && [$other getSigType] in {POWER GROUND})} {
+        incr hits
+        break
+      }
+    }
+  }
+  if {$hits} {
+    odb::dbWire_destroy [$net getWire]
+    read_def -floorplan_initialize $build/reports/7_eco_wires_original.def
+    puts "eco: wire edit of $name undone, $hits markers with the net or a supply around it"
+    return 0
+  }
+  puts "eco: wire edit of $name applied, [llength $sources] markers around it and none with the net or a supply"
+  return 1
+}
+
+# The router put two patches on net9947's M4 via at (132.381, 62.412) um, which keep the
+# corner spacing to net10382's line end, and they overlap the M4 landing of a VDD via
+# stack by 1 nm, 18 nm apart. No patch fits between the two, so the net's M3 jog moves
+# one track east, where the via needs none.
+set net9947_edit {
+  "NEW M4 ( 131661 62268 ) ( 132381 * )" "NEW M4 ( 131661 62268 ) ( 132417 * )"
+  "NEW M3 ( 132381 62268 ) ( * 62412 )" "NEW M3 ( 132417 62268 ) ( * 62412 )"
+  "NEW M4 ( 132381 62412 ) ( 137421 * )" "NEW M4 ( 132417 62412 ) ( 137421 * )"
+  "NEW M3 ( 132381 62268 ) VIA34" "NEW M3 ( 132417 62268 ) VIA34"
+  "NEW M3 ( 132381 62412 ) VIA34" "NEW M3 ( 132417 62412 ) VIA34"
+  "      NEW M4 ( 132381 62412 ) RECT ( -53 -12 -20 12 ) \n" ""
+  "      NEW M4 ( 132381 62412 ) RECT ( -78 -12 -53 12 ) \n" ""
+}
 
 # with every figure met on the routed wires and a few ps of hold left for the parent's
 # flat timing, the routed database goes on without new cells
@@ -214,19 +263,8 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup_slack >= 0 && $hold_slack >= 2 && $electrical_violations == 0 && [llength $scan_hold_misses] == 0} {
   puts "eco: setup, hold, slew and capacitance are met on the routed wires, nothing to repair"
+  edit_net_wires net9947 {127 57 137 67} $net9947_edit
   write_db $build/7_eco.odb
-
-  # the nets at supply markers are rerouted in a session of their own, whose database
-  # is taken only when its route is clean
-  if {[llength $rule_nets]} {
-    exec env TPD_ECO_REROUTE=[lmap net $rule_nets {$net getName}] openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
-    if {[file exists $build/7_eco_rerouted.odb]} {
-      file rename -force $build/7_eco_rerouted.odb $build/7_eco.odb
-      puts "eco: the rerouted database is taken"
-    } else {
-      puts "eco: the reroute was not clean, and the database goes on with the nets as routed"
-    }
-  }
   exit
 }
 
@@ -355,9 +393,6 @@ dict for {name cell} $before {
   }
 }
 puts "eco: $new cells added, $changed changed, [dict size $before] removed"
-foreach net $rule_nets {
-  dict set touched [$net getName] 1
-}
 
 # the wires of the touched nets are taken off, and only those nets are routed
 # globally again, since the incremental router fails on this database
@@ -388,6 +423,7 @@ global_connect
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+edit_net_wires net9947 {127 57 137 67} $net9947_edit
 write_db $build/7_eco.odb
 
 # timing on the new wires; the database is out already, since extraction drops the patches
