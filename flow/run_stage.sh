@@ -64,6 +64,12 @@ $(sha256sum "$file")"
 done
 manifest=${manifest//"$root"/.}
 
+# installed tools and kit files, so that a changed tool or kit builds the stage again
+[ -d "${FLOW_HOME:-}/platforms/asap7" ] || fail "FLOW_HOME does not hold the asap7 platform"
+kit=$(cd "$FLOW_HOME" && find Makefile scripts platforms/asap7 -type f -print0 | sort -z | xargs -0 sha256sum | sha256sum | cut -c 1-16)
+manifest+="
+tools openroad $(openroad -version 2>&1 | tail -n 1), $(yosys -V), kit $kit"
+
 # reason to run, if any
 reason=""
 if [ ! -s "$keys/$stage.key" ] || [ ! -f "$keys/$stage.inputs" ]; then
@@ -76,6 +82,7 @@ elif [ "$manifest" != "$(cat "$keys/$stage.inputs")" ]; then
       case $first in
         command) echo "its command changed" ;;
         after) echo "$after was rebuilt" ;;
+        tools) echo "a tool or kit file changed" ;;
         *) echo "$second changed" ;;
       esac
     done <<< "$changes" | paste -s -d '|' - | sed 's/|/, /g')

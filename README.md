@@ -131,8 +131,8 @@ the project's flow and floorplan checks on the placed database, and
 (19 min 30 s for a dry run of `.ci/run` on commit 1f872f7 with an empty home
 folder, beside a detailed route at 8 threads).
 
-The runs of this repository used these tool versions, which are not part of
-the stages' keys.
+The runs of this repository used these tool versions. From run 11 on, the
+versions of OpenROAD and Yosys are part of the stages' keys.
 
 | tool | version |
 |---|---|
@@ -163,8 +163,10 @@ the stages' keys.
 A stage of the flow runs again only when the content of what it reads changes:
 its scripts, the constraints, the RTL, or the result of the stage before it.
 The key of each stage is kept in `build/flow/keys`, so a fresh clone or a copied
-build folder does not rebuild a stage whose inputs are the same. Installed tools
-and kit files are not part of the key.
+build folder does not rebuild a stage whose inputs are the same. The key also
+holds the versions of OpenROAD and Yosys and a digest of the flow's Makefile,
+scripts and ASAP7 platform files under `$FLOW_HOME`, so a changed tool or kit
+builds every stage again.
 
 ## Documents
 
@@ -202,8 +204,9 @@ Nothing is open in `signoff/pending`, which was removed. What is left:
   are in `runs/10_release.rst`.
 - Two mutants survive; both are equal in function to the design, with the
   reason in `runs/mutants.rst`.
-- Weaknesses found on the way: installed tools and kit files are not part of
-  the flow's stage keys (the versions of the runs are in the table above); the
+- Weaknesses found on the way: the stage keys hold OpenROAD, Yosys and the
+  flow's kit files, but not KLayout or the kit files outside the ASAP7
+  platform folder; the
   ECO stage uses two commands of OpenROAD that are not in its manual
   (`est::set_parasitics_src`, `grt::add_net_to_route`), because the
   incremental global router fails on the routed database; the detailed router
