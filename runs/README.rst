@@ -120,7 +120,16 @@ reports.
      - 23,141 um2 (56%)
    * - 10
      - 43fd8bc
-     - clean checkout at 1f872f7 to GDS, views and the whole sign-off, SIGNOFF PASS, release 1.0
+     - clean checkout at 1f872f7 to GDS, views and the whole sign-off, SIGNOFF PASS, release candidate
+     - +30.8 ps placed, +4.5 ps at global route, +4.1 ps extracted
+     - 0
+     - +2.1 ps extracted (FF), both modes
+     - 0
+     - none; the ECO stage's wire edit mends the M4 spacing
+     - 23,141 um2 (56%)
+   * - 11
+     - 43fd8bc
+     - clean checkout at 200b99a on a new machine to GDS, views and the whole sign-off, SIGNOFF PASS, release 1.0
      - +30.8 ps placed, +4.5 ps at global route, +4.1 ps extracted
      - 0
      - +2.1 ps extracted (FF), both modes

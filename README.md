@@ -24,7 +24,9 @@ registers it feeds, which the script works out from the wiring.
 ## Targets and results
 
 Run 10 is `make signoff` on a clean checkout of commit 1f872f7 with an empty
-build folder (record in `runs/10_release.rst`). Its sign-off ends
+build folder (record in `runs/10_release.rst`), and run 11 repeated it at
+commit 200b99a on a machine with no earlier build, with every figure below
+the same (record in `runs/11_release.rst`). Its sign-off ends
 SIGNOFF PASS, with 31 checks passed and three not applicable (frozen, antenna and levels), and `signoff run signoff/tpd.toml --release` on the same build ends SIGNOFF PASS as well. `make check-own` passes all six of the project's own checks.
 Each figure below names the run that made it (records in `runs/`). Paths
 through the SRAM macros rest on the macros' typical-only Liberty view at every
@@ -62,17 +64,18 @@ run 10 pass no macro.
 
 ## Release 1.0
 
-Release 1.0 is commit 1f872f7, at which the release runs below were made. The
-commits after it change only the README, the run records and the layout
-picture. It hands over the GDS, the LEF abstract, the netlist, the SDC of both
+Release 1.0 is commit 200b99a, at which the release runs below were made. It
+differs from commit 1f872f7 of run 10 only in the stage keys, which now hold
+the tool versions and the kit's digest. The commits after it change only the
+README and the run records. It hands over the GDS, the LEF abstract, the netlist, the SDC of both
 modes, the slice placement script and the reference model, with Liberty at
 SS, TT and FF and the SPEF, all built by `make views` (see the integration
 notes). The LEF abstract and the three Liberty files under `views/` were
-written by run 09, and run 10 built them again byte for byte; the sign-off's
+written by run 09, and runs 10 and 11 built them again byte for byte; the sign-off's
 rebuilt check compares them with the ones just built.
 
-What ran on the release, on a clean clone of commit 1f872f7 with an empty
-build folder (run 10):
+What ran on the release, on a clean clone of commit 200b99a with an empty
+build folder (run 11, which took 113 min 43 s to the end of the sign-off):
 
 - `make signoff`: SIGNOFF PASS, 31 checks passed, not applicable frozen (the
   configuration freezes nothing), antenna (the kit has no antenna rules) and
@@ -84,7 +87,7 @@ build folder (run 10):
 - `signoff run signoff/tpd.toml --release`: SIGNOFF PASS, 31 checks passed,
   with the same three not applicable.
 
-What is signed off: the block at commit 1f872f7, by the sign-off command's
+What is signed off: the block at commit 200b99a, by the sign-off command's
 verdict SIGNOFF PASS under the release bars. Paths through the SRAM macros
 rest on their typical-only Liberty view and are estimates, as the integration
 notes say. What was not run: the DRC deck on the whole die. The sign-off runs
@@ -128,8 +131,8 @@ synthesis and the flow through placement, then
 on the placed database (the goals need the die area, which placement gives),
 the project's flow and floorplan checks on the placed database, and
 `signoff run --early` on it. It takes about 15 to 20 minutes on this machine
-(19 min 30 s for a dry run of `.ci/run` on commit 1f872f7 with an empty home
-folder, beside a detailed route at 8 threads).
+(15 min 8 s for a dry run of `.ci/run` on commit 200b99a with an empty home
+folder, beside run 11's first stages).
 
 The runs of this repository used these tool versions. From run 11 on, the
 versions of OpenROAD and Yosys are part of the stages' keys.
