@@ -232,7 +232,8 @@ Registers
      - STATUS
      - read-only
      - 0
-     - bit 0 commit busy, bit 1 core reset active
+     - bit 0 commit busy, bit 1 core reset active, bit 2 clearing read
+       lost (ECO 1)
    * - 0x014
      - COMMIT_BLOCK
      - read-only
@@ -258,9 +259,35 @@ Registers
      - read-only
      - 0
      - decoded-block counter
+   * - 0x030
+     - CORRECTED_BITS_CLEAR
+     - read-only (ECO 1)
+     - 0
+     - CORRECTED_BITS, cleared by the read
+   * - 0x034
+     - EMPTY_LISTS_CLEAR
+     - read-only (ECO 1)
+     - 0
+     - EMPTY_LISTS, cleared by the read
+   * - 0x038
+     - DROPPED_BLOCKS_CLEAR
+     - read-only (ECO 1)
+     - 0
+     - DROPPED_BLOCKS, cleared by the read
+   * - 0x03C
+     - DECODED_BLOCKS_CLEAR
+     - read-only (ECO 1)
+     - 0
+     - DECODED_BLOCKS, cleared by the read
 
 Unused bits read as 0 and are ignored on writes. The staging registers reset to
 the default tables at every APB reset.
+
+The four clearing aliases at 0x030 to 0x03C and STATUS bit 2 were added by
+ECO 1 (release 1.1). In release 1.0 the aliases are outside the map, and
+STATUS bit 2 reads 0. Every other address behaves in release 1.1 as in
+release 1.0, and STATUS bit 2 can be 1 only after an alias read (see
+`Clearing reads`_).
 
 Tables and commit
 ~~~~~~~~~~~~~~~~~
@@ -308,7 +335,8 @@ A read of a counter register sends a snapshot request to the core, which copies
 that counter and answers. ``apb_ready`` stays 0 until the answer arrives, and
 it is 1 at the latest in the fourth access cycle, so a counter read waits at
 most three ``pclk`` cycles. A counter that increments in the cycle of the copy
-gives either value; the order is free. Counter writes are ignored with
+gives either value; the order is free. The clearing aliases fix that order
+(see `Clearing reads`_). Counter writes are ignored with
 ``apb_slverr``.
 
 The bound follows from the two synchronizers. The request toggles at the
@@ -344,6 +372,71 @@ holds for any ``clk`` period up to 1.9 ns.
      - served, but it may wait four ``pclk`` cycles, because the reset returns
        the snapshot request to 0 and the acknowledge from the core follows it
        only at that edge
+
+Clearing reads
+~~~~~~~~~~~~~~
+
+The aliases CORRECTED_BITS_CLEAR, EMPTY_LISTS_CLEAR, DROPPED_BLOCKS_CLEAR and
+DECODED_BLOCKS_CLEAR (ECO 1) at address ``0x030 + 4k`` read counter ``k`` as
+the counter register at ``0x020 + 4k`` does, through the same snapshot
+handshake and within the same bound of three wait cycles. In the ``clk`` cycle
+in which the core copies the counter for an alias read, it also clears it. An
+event in that cycle is not in the value read and counts in the cleared
+counter, which therefore holds 0 or that cycle's increment afterwards. So the
+values of successive alias reads of one counter, plus one plain read at the
+end, add up to exactly the number of the counter's events since the core
+reset. A counter wraps at 2\ :sup:`32` as before.
+
+Writes to an alias complete with ``apb_slverr`` at 1 and change nothing, as
+for the counters. A clearing read of DECODED_BLOCKS does not change the
+numbering that COMMIT_BLOCK gives, which still counts decode starts from 0
+after the core reset.
+
+An APB reset abandons an open transfer. If that transfer was an alias read whose
+snapshot request had already been sent (from the ``pclk`` edge after its setup
+phase was sampled, or after its first wait cycle when an earlier request was
+still being answered), the core has cleared the counter and the value copied
+for the read never reaches software. Those events are lost from the sum of that
+counter. The register file then sets STATUS bit 2, which neither the APB reset
+nor any transfer other than a read of STATUS clears. A served read of STATUS
+returns the bit and clears it, and a core reset clears it too, since it clears
+the counters as well. Software that finds STATUS bit 2 at 1 knows that the sum
+of one counter since its last check misses the value of one abandoned clearing
+read. An abandoned plain counter read loses nothing and leaves the bit at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (ECO 1)
+     - outcome
+   * - an alias read while the core reset is asserted (STATUS bit 1)
+     - completes in its first access cycle with ``apb_slverr`` at 1 and
+       ``apb_rdata`` 0, and clears nothing; the counters are 0 in reset
+   * - a core reset that starts while an alias read waits
+     - as for a counter read: it completes with ``apb_slverr`` at 1 and
+       ``apb_rdata`` 0 within four ``pclk`` edges of the first one that
+       samples ``rst_n`` at 0, or normally if the core's answer was already on
+       its way; the core reset clears every counter in either case, so no
+       event since the core reset is lost
+   * - an alias read in the first cycle after the core reset ends
+     - served normally; it reads 0, or the events since the reset ended
+   * - an alias read in the first cycle after the APB reset ends
+     - served normally, with the bound of the counter read after an APB reset
+       above; its value counts in the sum
+   * - an APB reset during an alias read, before its request was sent
+     - the transfer is abandoned and nothing is cleared
+   * - an APB reset during an alias read, after its request was sent
+     - the transfer is abandoned, the read's value is lost from the sum, and
+       STATUS bit 2 is set
+   * - a plain read and an alias read of the same counter, back to back
+     - each waits for its own snapshot; the alias read returns the plain
+       read's value plus the events between the two copies, and the sum rule
+       holds
+   * - an alias read in the ``clk`` cycle in which that counter increments
+     - the read returns the value before that cycle's event, and the counter
+       holds that cycle's increment afterwards
+   * - alias reads of two different counters, back to back
+     - each clears only its own counter
 
 Scan
 ----

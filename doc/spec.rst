@@ -214,6 +214,12 @@ The decoder counts, from the core reset on and wrapping at 2^32:
    * - decoded blocks
      - one at each decode start
 
+From release 1.1 (ECO 1) software can also read each counter through a
+clearing alias, which returns the count and starts the counter again from the
+events of the cycle of the copy (*Sillimanite-TPD decoder interface*, section
+Clearing reads). COMMIT_BLOCK numbers blocks from a separate count of decode
+starts, which no read clears.
+
 LIST_DEPTH
 ~~~~~~~~~~
 
@@ -588,7 +594,9 @@ decode start. A block decodes with the set in force at its decode start.
 
 Counters cross by a snapshot handshake during which ``apb_ready`` is held low.
 A counter read during a core reset, or one whose handshake a core reset cuts,
-ends at once with ``apb_slverr``. Every crossing is a synchronizer or data
+ends at once with ``apb_slverr``. In release 1.1 a clear flag travels beside
+the counter select as data qualified by the same request, and the core clears
+the selected counter in the cycle in which it copies it. Every crossing is a synchronizer or data
 qualified by one, bounded by ``set_max_delay`` of one core period.
 
 Integrated clock gates (``ICGx1`` behind ``tpd_clock_gate``, test enable on
