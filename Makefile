@@ -30,15 +30,27 @@ unit:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
 
-ci: model-check test-placed check-flow check-floorplan early
+ci: model-check test-placed check-flow check-floorplan early eco1-test
 
-# the sign-off runs even when an own check has failed, so that its report is complete; it
-# compares the committed views with the ones that views has just built
+# The sign-offs and the own checks run even when one of them has failed, so that every
+# report is complete, and the target fails at the end. The ECO is built only after the
+# release's sign-off, so that a failing ECO holds up none of the release's checks.
 signoff: views
-	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/check-own.failed
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/*.failed
 	@$(MAKE) --no-print-directory check-own || touch $(CHECKS)/check-own.failed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@if [ -f $(CHECKS)/check-own.failed ]; then echo "signoff: the own checks failed"; exit 1; fi
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tpd || touch $(CHECKS)/signoff.failed
+	@if $(MAKE) --no-print-directory eco1-views; then \
+	  $(MAKE) --no-print-directory eco1-check-own || touch $(CHECKS)/eco1-check-own.failed; \
+	else \
+	  touch $(CHECKS)/eco1-build.failed; \
+	fi
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || touch $(CHECKS)/eco1-signoff.failed
+	@failed=""; \
+	for step in check-own signoff eco1-build eco1-check-own eco1-signoff; do \
+	  if [ -f $(CHECKS)/$$step.failed ]; then failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both sign-offs and the own checks of both final databases"
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/views
@@ -99,3 +111,5 @@ own-figures:
 
 own-floorplan:
 	$(call own_check,floorplan,CHECK_DB=$(FINAL).odb $(OPENROAD_CHECK) scripts/floorplan_check.tcl)
+
+include eco/eco1.mk

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/checks/xcheck
+out=${CHECK_OUT:-$root/build/checks/xcheck}
 mkdir -p "$out"
 cd "$root"
 
@@ -17,7 +17,8 @@ for tool in iverilog vvp yosys; do
   command -v $tool >/dev/null || fail "$tool is not installed"
 done
 
-rtl="rtl/tpd_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/tpd_pkg.sv$' | tr '\n' ' ')"
+rtl_folder=${CHECK_RTL:-rtl}
+rtl="$rtl_folder/tpd_pkg.sv $(ls "$rtl_folder"/*.sv | grep -v '/tpd_pkg.sv$' | tr '\n' ' ')"
 macros="tb/macros/fakeram7_64x256.sv tb/macros/fakeregfile_64x64.sv"
 
 # compile and simulate one form of the design, and keep its summary
