@@ -581,3 +581,26 @@ ports and ``VDD`` and ``VSS``. On run 05's database, a fast view written with
 both corners loaded had 408.2 ps from ``clk`` to ``dec_valid`` against
 249.6 ps in its own session, and the operating point of the slow corner. The
 check rejected it.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, made on release 1.0's final database.
+For the parent, only the register map changes: the clearing aliases at 0x030
+to 0x03C and STATUS bit 2 are new (*Sillimanite-TPD decoder interface*,
+section Clearing reads), and every other address behaves as in release 1.0.
+Ports, pin shapes and order, the outline, the supply pins and straps, the
+placement of every cell of release 1.0 and the clock trees stay as they were,
+so the floorplan, power, clock, reset and scan notes above hold unchanged.
+The scan chains 4, 5 and 11 are longer by the new registers, as the scan
+section of the README's targets gives, and every chain is still below 1,000
+flops.
+
+``make eco1-views`` writes the views of release 1.1 into ``build/views/eco1``,
+with the same files and check as release 1.0's. Release 1.1 is not signed
+off, and no views of it are committed yet: its route leaves corner spacings
+open (run 12). Since the ports, pins and clock trees are those of release 1.0,
+its LEF abstract is expected to equal release 1.0's, and its Liberty arcs to
+move only where a port path passes the changed register logic, which only the
+APB read data does.
+

@@ -136,3 +136,12 @@ reports.
      - 0
      - none; the ECO stage's wire edit mends the M4 spacing
      - 23,141 um2 (56%)
+   * - 12
+     - ECO 1 on 43fd8bc
+     - ECO 1 on release 1.0's final database to GDS, views and the ECO's sign-off, SIGNOFF FAIL on the first routed database, routing and DRC open
+     - +4.1 ps extracted
+     - 0
+     - +2.4 ps extracted (FF)
+     - 0 (the changed nets only)
+     - none from the scratch router; 81 corner spacings in sign-off's routing check, 14 in its DRC
+     - 23,175 um2 (56%)

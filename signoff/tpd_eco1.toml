@@ -94,15 +94,23 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.block_count*", "u_regs.counter_clear*", "u_regs.clear_lost*", "_110542_", "_110547_", "_110581_", "_110591_"]
 reason = "ECO 1 adds 34 registers for the clearing aliases and the block numbers of COMMIT_BLOCK, and removes four gates left without a load"
 
-# size of the change, recorded without bounds until the ECO script gives them
+# Size of the change, from the patch: 242 mapped cells with 34 flops, one of them
+# without a load and removed, an AND in front of the one counter bit whose reset is
+# merged deeper, 25 buffers for fanout and long nets and 2 for hold, so 270 cells. No
+# cell of the release moves. The nets routed again are the 396 whose pins change, the
+# 273 whose M1 or M2 wires cross the new cells, and the few that a marker of the
+# router names beside a new wire.
 [[goal]]
 figure = "cells_added"
+max = 270
 
 [[goal]]
 figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 800
 
 # a counter event in the cycle of a clearing copy must count in the cleared counter
 [[fault]]

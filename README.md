@@ -8,7 +8,9 @@ after it entered. Each word is decoded by syndrome tests of 32 noise patterns
 over its eight least-reliable positions, in order of summed reliability rank,
 and a list of the four best codewords gives the soft output. The block is
 hardened flat in ASAP7 with nine SRAM macros, LLRs entering on the west edge
-and decisions leaving on the east edge.
+and decisions leaving on the east edge. Release 1.1 is release 1.0 with ECO 1,
+which adds read-and-clear aliases of the four event counters as a gate-level
+patch of release 1.0's routed database.
 
 ![Final layout](runs/layout.png)
 
@@ -95,6 +97,63 @@ it on 90 of the die's 450 windows; six more draws (`--seed` 1 to 6) on run
 09's build after the same wire edit passed as well, which leaves windows that
 no draw has covered.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1. ECO 1 adds the clearing aliases
+CORRECTED_BITS_CLEAR, EMPTY_LISTS_CLEAR, DROPPED_BLOCKS_CLEAR and
+DECODED_BLOCKS_CLEAR at 0x030 to 0x03C, and STATUS bit 2, which reports a
+clearing read that an APB reset abandoned after its counter was cleared (the
+interface document, section Clearing reads). Ports, pins, outline,
+placement and clock tree of release 1.0 stay, and so do its RTL, bench,
+`design.json`, constraints and flow, so `make signoff` still builds release
+1.0's database first.
+
+The change is made as an ECO. `eco/eco1.patch` changes `rtl/tpd_regs.sv`, the
+bench and `design.json` in a copy under `build/eco1/src`. `eco/eco1_edit.tcl`
+maps the patch logic of `eco/eco1_patch.sv` to cells and joins it to release
+1.0's final database at points that it finds by query, places the new cells in
+free sites beside the logic they join and stitches the new registers into
+their scan chains. `eco/eco1_route.tcl` routes the changed nets in a scratch
+session in which every other net is held as fixed special wiring, reads the
+wires back, fills and writes the final database. The record is
+`runs/12_eco1.rst`.
+
+| database | configuration | name | what it signs off |
+|---|---|---|---|
+| `build/flow/8_final.odb` | `signoff/tpd.toml` | tpd | release 1.0 |
+| `build/eco1/8_final.odb` | `signoff/tpd_eco1.toml` | tpd-eco1 | release 1.1: the ECO's database against the patched RTL, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, and goals on the size of the change |
+
+Release 1.1 is not signed off. Run 12 (record in `runs/12_eco1.rst`) ran the
+ECO's sign-off on the ECO's first routed database, made by the route's
+scratch session in one pass, and it ended SIGNOFF FAIL with 26 checks passed.
+Four checks stand in `signoff/pending`: `routing` and `drc` on 81 and 14
+corner spacings between new wires and held nets, `rebuilt` because no views of
+the ECO are committed, and `record` because no passing sign-off gave
+`runs/signoff.csv` a row for tpd-eco1. `frozen` failed there only on the
+registers and gates that the configuration now excepts. The route stage now
+routes such held nets again in up to three passes; in run 12 the passes left
+82, 57 and 33 held nets sharing a marker of the router's check with a new
+wire, and the stage, which stopped there at that time, now goes on with the
+database after the third pass. No database from the committed route stage has
+been signed off.
+
+| target | specification | measured on the ECO's first routed database | run |
+|---|---|---|---|
+| setup at SS, both modes, every corner | not negative | +4.1 ps | 12 |
+| hold at FF, both modes | not negative | +2.4 ps | 12 |
+| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 12 |
+| bench on RTL, both netlists (gatesim) | 12 of 12 runs | bench 16 of 16 items, gatesim 24 of 24 | 12 |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches, 28 of 30 and 20 of 20 | 12 |
+| crossings | qualified or synchronized | 8 of 8, `counter_clear` qualified with `counter_select` | 12 |
+| routing and DRC | no violation | 81 corner spacings in routing, 14 in DRC; open | 12 |
+| LVS, grid, IR, power | as release 1.0 | passed, 89.2 mW | 12 |
+| frozen figures | cells_added at most 270, cells_moved 0, nets_rerouted at most 800 | 270, 0, 667 | 12 |
+| faults | the dropped event of a clearing copy fails the bench | passed | 12 |
+
+CI runs the ECO's lock, design, bench and mutants on every landing. The
+ECO's own checks (`make eco1-check-own`) and its views were not run on a
+database of the committed route stage.
+
 ## RTL freeze
 
 The RTL was frozen at commit c58f05e. One change came after the freeze, at
@@ -125,14 +184,37 @@ command), OpenROAD, Yosys with its built-in `read_slang`, OpenSTA, Verilator
 `$FLOW_HOME`. The build folder `build/` is made on first use and is never
 committed.
 
+The ECO's commands follow. Its stages are keyed like the release's, and they
+run again whenever the release's final stage gives a different database.
+
+| command | what it does |
+|---|---|
+| `make eco1-source` | copies `rtl/`, `tb/` and `design.json` to `build/eco1/src`, applies `eco/eco1.patch` and points the copy's `design.json` at the copied sources |
+| `make eco1-synth` | synthesizes the patched RTL as release 1.0 was synthesized, into `build/eco1/1_synth.v`, which the equivalence check compares with the ECO's netlist |
+| `make eco1` | the gate-level patch and its placement on `build/flow/8_final.odb`, then the route of the changed nets, giving `build/eco1/8_final.odb`, `.def`, `.v` and `.spef` |
+| `make eco1-gds` | streams the ECO's final DEF to `build/eco1/8_final.gds` |
+| `make eco1-views` | the hand-off views of the ECO's database in `build/views/eco1`, with their check |
+| `make eco1-check-own` | the six own checks of `make check-own` on the ECO's final database, against release 1.0's slice sites, with the four-state simulation on the patched RTL |
+| `make eco1-test` | lock, design, bench and mutants of `signoff/tpd_eco1.toml` on the patched sources |
+
+`make views` writes the ECO's views as well. `make signoff` builds release 1.0
+and runs its own checks and its sign-off, then builds the ECO and runs its own
+checks and `signoff run signoff/tpd_eco1.toml`, and fails at the end if any of
+these failed. The reports are in `build/signoff/tpd` and `build/signoff/eco1`.
+
 The test command is `make ci`. It runs the model's self-checks, then
 synthesis and the flow through placement, then
 `signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants,placement,goals`
 on the placed database (the goals need the die area, which placement gives),
 the project's flow and floorplan checks on the placed database, and
-`signoff run --early` on it. It takes about 15 to 20 minutes on this machine
-(15 min 8 s for a dry run of `.ci/run` on commit 200b99a with an empty home
-folder, beside run 11's first stages).
+`signoff run --early` on it. It ends with `make eco1-test`, the lock, design,
+bench and mutants of the ECO's configuration on the patched copy of the
+sources. The ECO's layout needs release 1.0's routed database, which CI does
+not build, so CI neither places nor routes the ECO, and the ECO's layout is
+signed off only by `make signoff`. It takes about 15 to 25 minutes on this
+machine: a dry run of `.ci/run` on a clean clone of commit 2674363 with an
+empty home folder printed "ci: 6 passed, 0 failed" after 24 min 18 s, with
+the ECO's route and a sign-off run beside it.
 
 The runs of this repository used these tool versions. From run 11 on, the
 versions of OpenROAD and Yosys are part of the stages' keys.
@@ -195,7 +277,34 @@ and DRC in the sign-off, and the
 project's own checks on the final database, each seen to fail on a planted
 fault in the sign-off run.
 
-Nothing is open in `signoff/pending`, which was removed. What is left:
+Release 1.1 adds ECO 1 with its patch, its bench run, its fault, its gate-level
+edit, route and sign-off configuration, and its views. What stays open for
+release 1.1:
+
+- The detailed router, started in a new session on a routed database of this
+  block, marks about 900 spots on wires that its own session left clean (on
+  release 1.0's routed database: 598 end-of-line keep-outs, 134 spacings, 75
+  end-of-line spacings, 58 corner spacings and 45 minimum widths, most on one
+  net alone), which the sign-off's routing and DRC checks do not report. The
+  routing layers, pin access, guides and default vias of the route stage were
+  ruled out as the cause, and the cause inside the router was not found. The
+  ECO's route avoids it by routing in a scratch session with every other net
+  held as special wiring, and its check in the database counts the same kind
+  of marker around the new wires.
+- The scratch router does not hold its new wires to corner spacing against the
+  held shapes. The route stage therefore routes again every held net that
+  shares a marker of the router's check with a new wire, in a second pass.
+- Two changes to release 1.0's files came with the ECO: the three committed
+  Liberty views list the two timing groups of `rst_n` in the order in which
+  `make views` writes them on this machine (equal values, swapped order), and
+  the bench's `registers` run no longer lists 0x030 to 0x03C among the unmapped
+  addresses in the patched copy. Release 1.0's own bench is unchanged.
+- The bench's checks of an event in the cycle of a clearing copy do not pin
+  which clk cycle counts an event at a port, since the interface document
+  gives no such delay, and the abandoned clearing read that waits behind an
+  earlier request was not arranged.
+
+What was left open at release 1.0, and still is:
 
 - The ECO stage mends the one M4 spacing that the router's passes did not
   report (between `net9947` and the M4 landing of a VDD via stack at
