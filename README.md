@@ -282,18 +282,19 @@ edit, route and sign-off configuration, and its views. What stays open for
 release 1.1:
 
 - The detailed router, started in a new session on a routed database of this
-  block, marks about 900 spots on wires that its own session left clean (on
-  release 1.0's routed database: 598 end-of-line keep-outs, 134 spacings, 75
-  end-of-line spacings, 58 corner spacings and 45 minimum widths, most on one
-  net alone), which the sign-off's routing and DRC checks do not report. The
-  routing layers, pin access, guides and default vias of the route stage were
-  ruled out as the cause, and the cause inside the router was not found. The
-  ECO's route avoids it by routing in a scratch session with every other net
-  held as special wiring, and its check in the database counts the same kind
-  of marker around the new wires.
-- The scratch router does not hold its new wires to corner spacing against the
-  held shapes. The route stage therefore routes again every held net that
-  shares a marker of the router's check with a new wire, in a second pass.
+  block, sees it differently from the route stage's session, for two reasons
+  traced in run 12: it ignores the tapers of the clock trees' non-default
+  rules at their pins and then reroutes the trunks (up to the DRT-1231 stop of
+  release 1.0's trials), and its check marks about 900 false spots at the
+  edges of its tiles, a net against itself. The ECO's route avoids the first
+  by routing in a scratch session with every other net held as special
+  wiring. Release 1.0's M4 spacing came from patches that the router added
+  after its last check of that spot.
+- The scratch router does not hold its new wires to corner spacing against
+  the held shapes: 81 corner spacings in routing and 14 in DRC on the ECO's
+  first routed database. Up to three passes route the marked held nets again
+  and left 33 in run 12. `routing`, `drc`, `rebuilt` and `record` of tpd-eco1
+  stand in `signoff/pending`, and release 1.1 is not signed off.
 - Two changes to release 1.0's files came with the ECO: the three committed
   Liberty views list the two timing groups of `rst_n` in the order in which
   `make views` writes them on this machine (equal values, swapped order), and
