@@ -150,8 +150,10 @@ router started in a new session on its routed database marks wires that its own
 session left clean. A new session reads back the same routing layers, default
 vias, tracks, GCell grid, guides (737,243 on all 77,515 routed nets) and pin
 access (the same preferred access point on all 269,610 pins) as the route
-stage had, so none of those is the cause. Three causes were found, each from
-the tool's own lines on copies of release 1.0's databases.
+stage had, so none of those is the cause. Three causes were found from the tool's own lines on copies of release 1.0's
+databases. The first is inferred from where the markers sit, not read from the
+router's code, and the third leaves open whether the router added its patches
+after its last check there or never saw the landing.
 
 The first is in the router. Clock tree synthesis gives 22 clock nets (``clk``,
 ``clk_regs``, ``clknet_0_*``, ``merge_clk``, ``front_clk``, ``delaynet_*``,
@@ -190,8 +192,8 @@ of one net with the wire between them left out, as ``net10661``'s two VIA23 at
 markers in a 40 um box; no session setting changes the count.
 
 The third is the class of M4 spacing that release 1.0 mends on ``net9947``.
-The router added two M4 patches on that net's VIA34 after its last check of the
-region, and they reach 18 nm from the M4 landing of a VDD via stack. The check
+Two M4 patches on that net's VIA34 reach 18 nm from the M4 landing of a VDD
+via stack, and none of the router's iteration reports names the spot. The check
 of a new session sees the landing as the deck does and reports it::
 
    violation type: Metal Spacing

@@ -283,13 +283,14 @@ release 1.1:
 
 - The detailed router, started in a new session on a routed database of this
   block, sees it differently from the route stage's session, for two reasons
-  traced in run 12: it ignores the tapers of the clock trees' non-default
+  traced in run 12 (the first inferred from where its markers sit): it ignores the tapers of the clock trees' non-default
   rules at their pins and then reroutes the trunks (up to the DRT-1231 stop of
   release 1.0's trials), and its check marks about 900 false spots at the
   edges of its tiles, a net against itself. The ECO's route avoids the first
   by routing in a scratch session with every other net held as special
-  wiring. Release 1.0's M4 spacing came from patches that the router added
-  after its last check of that spot.
+  wiring. Release 1.0's M4 spacing comes from two patches that none of the
+  router's iteration reports names; whether it added them after its last
+  check there or never saw the supply landing is not settled.
 - The scratch router does not hold its new wires to corner spacing against
   the held shapes: 81 corner spacings in routing and 14 in DRC on the ECO's
   first routed database. Up to three passes route the marked held nets again
