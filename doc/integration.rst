@@ -597,10 +597,44 @@ section of the README's targets gives, and every chain is still below 1,000
 flops.
 
 ``make eco1-views`` writes the views of release 1.1 into ``build/views/eco1``,
-with the same files and check as release 1.0's. Release 1.1 is not signed
-off, and no views of it are committed yet: its route leaves corner spacings
-open (run 12). Since the ports, pins and clock trees are those of release 1.0,
-its LEF abstract is expected to equal release 1.0's, and its Liberty arcs to
-move only where a port path passes the changed register logic, which only the
-APB read data does.
+with the same files and check as release 1.0's, and ``views/eco1`` holds the
+LEF abstract and the three Liberty views of run 13. Release 1.1 is not signed
+off: its route leaves corner spacings open (runs 12 and 13), and a route that
+mends them changes wires only, so the views may move by a few ps. The LEF
+abstract equals release 1.0's. Of the 205 Liberty arcs, these 14 move by more
+than 5 ps at SS, all of them at the APB and reset inputs; ``pclk`` has 10 ns:
+
+.. list-table:: Liberty arcs of release 1.1 against release 1.0, run 13
+   :header-rows: 1
+
+   * - arc
+     - SS, 1.0 to 1.1
+     - FF, 1.0 to 1.1
+   * - ``apb_addr[5]`` setup to ``pclk``
+     - 474.7 to 557.0 ps
+     - 255.6 to 301.9 ps
+   * - ``apb_addr[4]`` setup to ``pclk``
+     - 503.3 to 583.6 ps
+     - 267.6 to 312.7 ps
+   * - ``apb_addr[4]`` hold to ``pclk``
+     - -61.2 to -0.2 ps
+     - -29.2 to +8.8 ps
+   * - ``rst_n`` setup to ``pclk``
+     - 11.6 to 32.5 ps
+     - 4.9 to 16.3 ps
+   * - ``rst_n`` setup to ``clk``
+     - -229.1 to -209.6 ps
+     - -153.6 to -143.1 ps
+   * - setup of ``apb_enable``, ``apb_sel`` and ``apb_addr`` bits 0, 1, 2,
+       10 and 11 to ``pclk``
+     - 5.1 to 10.9 ps longer, at most 454.3 ps
+     - 3.4 to 6.5 ps longer, at most 245.3 ps
+   * - hold of ``apb_enable`` and ``apb_addr[1]`` to ``pclk``
+     - -9.2 to -16.2 ps, -36.3 to -45.8 ps
+     - +2.0 to -1.6 ps, -15.3 to -16.8 ps
+
+The address bits 4 and 5 now also select the clearing aliases. The view
+check of run 13 gives a shortest clock-to-output of 407.8 ps slow and 247.6 ps
+fast from ``clk`` and 164.7 ps and 91.5 ps from ``pclk``, against release
+1.0's 406.1, 246.6, 165.2 and 91.5 ps.
 

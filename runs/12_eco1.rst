@@ -286,9 +286,10 @@ about a third each pass, and a router in a new session with the clock nets'
 non-default rules taken off every net that is not routed again and their
 guides removed, which takes away the first cause above.
 
-``runs/layout_eco1.png`` is that first routed database, drawn by
-``scripts/layout_picture.py``; the new cells sit with ``u_regs`` in the north
-east.
+Run 12 drew that first routed database as ``runs/layout_eco1.png`` with
+``scripts/layout_picture.py``, and run 13 drew the picture again from the
+database after the third pass, which differs from it only in wires. The new
+cells sit with ``u_regs`` in the north east.
 
 What was not run: the ECO's views and own checks on any database, and
 ``make signoff`` from a clean checkout. Release 1.0's database was rebuilt by

@@ -138,10 +138,19 @@ reports.
      - 23,141 um2 (56%)
    * - 12
      - ECO 1 on 43fd8bc
-     - ECO 1 on release 1.0's final database to GDS, views and the ECO's sign-off, SIGNOFF FAIL on the first routed database, routing and DRC open
+     - ECO 1 on release 1.0's final database to GDS and the ECO's sign-off, SIGNOFF FAIL on the first routed database, routing and DRC open
      - +4.1 ps extracted
      - 0
      - +2.4 ps extracted (FF)
      - 0 (the changed nets only)
      - none from the scratch router; 81 corner spacings in sign-off's routing check, 14 in its DRC
+     - 23,175 um2 (56%)
+   * - 13
+     - ECO 1 on 43fd8bc
+     - ECO 1's route stage with three passes to GDS, the ECO's own checks and sign-off, SIGNOFF OPEN with routing and DRC open; release 1.0 signed off again, SIGNOFF PASS; two trials of neighbours in the scratch route stopped
+     - +4.1 ps extracted
+     - 0
+     - +1.7 ps extracted (FF)
+     - 0 (the changed nets only)
+     - none from the scratch router; 34 corner spacings in sign-off's routing check, 11 in its DRC
      - 23,175 um2 (56%)

@@ -115,8 +115,9 @@ maps the patch logic of `eco/eco1_patch.sv` to cells and joins it to release
 free sites beside the logic they join and stitches the new registers into
 their scan chains. `eco/eco1_route.tcl` routes the changed nets in a scratch
 session in which every other net is held as fixed special wiring, reads the
-wires back, fills and writes the final database. The record is
-`runs/12_eco1.rst`.
+wires back, fills and writes the final database. The records are
+`runs/12_eco1.rst` and `runs/13_eco1_route.rst`. Run 13 also signed release
+1.0's database off again on this machine (SIGNOFF PASS, 31 checks).
 
 | database | configuration | name | what it signs off |
 |---|---|---|---|
@@ -130,29 +131,37 @@ Four checks stand in `signoff/pending`: `routing` and `drc` on 81 and 14
 corner spacings between new wires and held nets, `rebuilt` because no views of
 the ECO are committed, and `record` because no passing sign-off gave
 `runs/signoff.csv` a row for tpd-eco1. `frozen` failed there only on the
-registers and gates that the configuration now excepts. The route stage now
-routes such held nets again in up to three passes; in run 12 the passes left
-82, 57 and 33 held nets sharing a marker of the router's check with a new
-wire, and the stage, which stopped there at that time, now goes on with the
-database after the third pass. No database from the committed route stage has
-been signed off.
+registers and gates that the configuration now excepts. The route stage routes
+such held nets again in up to three passes and then goes on with the database.
+Run 13 (record in `runs/13_eco1_route.rst`) ran that stage, whose passes
+left 82, 57 and 33 held nets sharing a marker of the router's check with a
+new wire, and signed its database off: SIGNOFF OPEN with 28 checks passed,
+`frozen` and the goals among them, and 34 corner spacings in routing and 11
+in DRC open. Its views are now committed, so `rebuilt` left the pending list,
+and three rows stay there: `routing`, `drc` and `record`.
+Two more ways of routing in the scratch session were tried in run 13 and
+stopped, as its record gives: keeping the nets near the new wires as regular
+nets with their guides, and the same nets without guides.
 
-| target | specification | measured on the ECO's first routed database | run |
+| target | specification | measured on the ECO's database after the route stage's three passes | run |
 |---|---|---|---|
-| setup at SS, both modes, every corner | not negative | +4.1 ps | 12 |
-| hold at FF, both modes | not negative | +2.4 ps | 12 |
-| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 12 |
-| bench on RTL, both netlists (gatesim) | 12 of 12 runs | bench 16 of 16 items, gatesim 24 of 24 | 12 |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches, 28 of 30 and 20 of 20 | 12 |
-| crossings | qualified or synchronized | 8 of 8, `counter_clear` qualified with `counter_select` | 12 |
-| routing and DRC | no violation | 81 corner spacings in routing, 14 in DRC; open | 12 |
-| LVS, grid, IR, power | as release 1.0 | passed, 89.2 mW | 12 |
-| frozen figures | cells_added at most 270, cells_moved 0, nets_rerouted at most 800 | 270, 0, 667 | 12 |
-| faults | the dropped event of a clearing copy fails the bench | passed | 12 |
+| setup at SS, both modes, every corner | not negative | +4.1 ps | 13 |
+| hold at FF, both modes | not negative | +1.7 ps | 13 |
+| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 13 |
+| bench on RTL, both netlists (gatesim) | 12 of 12 runs | bench 16 of 16 items, gatesim 24 of 24 | 13 |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches, 28 of 30 and 20 of 20 | 13 |
+| crossings | qualified or synchronized | 8 of 8, `counter_clear` qualified with `counter_select` | 13 |
+| routing and DRC | no violation | 34 corner spacings in routing, 11 in DRC; open | 13 |
+| LVS, grid, IR, power | as release 1.0 | passed, 89.2 mW, 1.91% drop | 13 |
+| frozen figures | cells_added at most 270, cells_moved 0, nets_rerouted at most 800 | 269, 0, 783 | 13 |
+| faults | the dropped event of a clearing copy fails the bench | passed | 13 |
+| own checks (`make eco1-check-own`) | pass | 6 of 6 | 13 |
 
 CI runs the ECO's lock, design, bench and mutants on every landing. The
-ECO's own checks (`make eco1-check-own`) and its views were not run on a
-database of the committed route stage.
+ECO's LEF abstract and Liberty views of run 13 are committed in `views/eco1`,
+and the rebuilt check of tpd-eco1 passes on them (`--only rebuilt`); the LEF
+equals release 1.0's, and the integration notes give the Liberty arcs that
+moved.
 
 ## RTL freeze
 
@@ -212,9 +221,8 @@ bench and mutants of the ECO's configuration on the patched copy of the
 sources. The ECO's layout needs release 1.0's routed database, which CI does
 not build, so CI neither places nor routes the ECO, and the ECO's layout is
 signed off only by `make signoff`. It takes about 15 to 25 minutes on this
-machine: a dry run of `.ci/run` on a clean clone of commit 2674363 with an
-empty home folder printed "ci: 6 passed, 0 failed" after 24 min 18 s, with
-the ECO's route and a sign-off run beside it.
+machine: a dry run of `.ci/run` on a clean clone of commit 3f0fb6a with an
+empty home folder printed "ci: 6 passed, 0 failed" after about 19 minutes.
 
 The runs of this repository used these tool versions. From run 11 on, the
 versions of OpenROAD and Yosys are part of the stages' keys.
@@ -293,9 +301,18 @@ release 1.1:
   check there or never saw the supply landing is not settled.
 - The scratch router does not hold its new wires to corner spacing against
   the held shapes: 81 corner spacings in routing and 14 in DRC on the ECO's
-  first routed database. Up to three passes route the marked held nets again
-  and left 33 in run 12. `routing`, `drc`, `rebuilt` and `record` of tpd-eco1
-  stand in `signoff/pending`, and release 1.1 is not signed off.
+  first routed database (run 12). The route stage's three passes, which
+  route the marked held nets again, leave 34 and 11 (run 13). Run 13 tried two more
+  ways in the scratch session. Nets near the new wires kept as regular nets
+  with release 1.0's guides let the router end clean, but it rerouted 447 of
+  them, some 65 um from the ECO, and its patches there missed corner spacing
+  to held nets. Without guides, the router routed 4,905 of them afresh and
+  left 443 shorts. A regular net beside special wiring reads to the router as
+  about 1,500 end-of-line violations that the two nets do not have when both
+  are regular. Not tried: a detailed route of the whole database in a new
+  session with the clock nets' rules and tapers taken off, at about 16
+  minutes an iteration over the whole die. `routing`, `drc` and `record` of
+  tpd-eco1 stand in `signoff/pending`, and release 1.1 is not signed off.
 - Two changes to release 1.0's files came with the ECO: the three committed
   Liberty views list the two timing groups of `rst_n` in the order in which
   `make views` writes them on this machine (equal values, swapped order), and

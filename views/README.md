@@ -15,3 +15,9 @@ just built, so they are copied again whenever a change moves them.
 Arcs that pass a macro rest on the macros' typical-only Liberty view and are
 estimates; no port arc of this block passes one. The integration notes give
 the views' figures and how they were made.
+
+`eco1/` holds the same four files for release 1.1, which `make eco1-views`
+builds in `build/views/eco1` from the ECO's final database. They were copied
+there from the build of run 13, whose route still leaves corner spacings open,
+so they are copied again when the ECO's route changes its wires. The LEF
+abstract equals release 1.0's.
