@@ -26,7 +26,7 @@ eco1-synth: eco1-source
 # physical ECO on the release's routed and extracted database: the gate-level patch and
 # its placement, then the route of the nets that it changed
 ECO1_EDIT_READS = eco/eco1_edit.tcl eco/eco1_patch.sv flow/corners.tcl flow/wire_rc.tcl constraints/func.sdc
-ECO1_ROUTE_READS = eco/eco1_route.tcl eco/held_nets.py flow/corners.tcl flow/wire_rc.tcl flow/routing.tcl constraints/func.sdc
+ECO1_ROUTE_READS = eco/eco1_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/routing.tcl constraints/func.sdc
 OPENROAD_ECO1 = env TPD_ROOT=$(CURDIR) TPD_BUILD=$(ECO1_BUILD) openroad -exit -no_init -no_splash -threads 8
 
 eco1: final eco1-synth
