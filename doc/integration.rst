@@ -598,43 +598,42 @@ flops.
 
 ``make eco1-views`` writes the views of release 1.1 into ``build/views/eco1``,
 with the same files and check as release 1.0's, and ``views/eco1`` holds the
-LEF abstract and the three Liberty views of run 13. Release 1.1 is not signed
-off: its route leaves corner spacings open (runs 12 and 13), and a route that
-mends them changes wires only, so the views may move by a few ps. The LEF
-abstract equals release 1.0's. Of the 205 Liberty arcs, these 14 move by more
-than 5 ps at SS, all of them at the APB and reset inputs; ``pclk`` has 10 ns:
+LEF abstract and the three Liberty views of run 14, whose database is routed
+with no violation. The LEF abstract equals release 1.0's. These 11 Liberty
+arcs move by more than 5 ps at SS, all of them at the APB and reset inputs,
+each figure the larger of its rise and fall values; ``pclk`` has 10 ns:
 
-.. list-table:: Liberty arcs of release 1.1 against release 1.0, run 13
+.. list-table:: Liberty arcs of release 1.1 against release 1.0, run 14
    :header-rows: 1
 
    * - arc
      - SS, 1.0 to 1.1
      - FF, 1.0 to 1.1
    * - ``apb_addr[5]`` setup to ``pclk``
-     - 474.7 to 557.0 ps
-     - 255.6 to 301.9 ps
+     - 474.7 to 554.9 ps
+     - 255.6 to 299.9 ps
    * - ``apb_addr[4]`` setup to ``pclk``
-     - 503.3 to 583.6 ps
-     - 267.6 to 312.7 ps
+     - 503.3 to 578.1 ps
+     - 267.6 to 308.9 ps
    * - ``apb_addr[4]`` hold to ``pclk``
      - -61.2 to -0.2 ps
-     - -29.2 to +8.8 ps
+     - -29.2 to +9.5 ps
    * - ``rst_n`` setup to ``pclk``
-     - 11.6 to 32.5 ps
-     - 4.9 to 16.3 ps
+     - 11.6 to 24.7 ps
+     - 4.9 to 10.9 ps
    * - ``rst_n`` setup to ``clk``
-     - -229.1 to -209.6 ps
-     - -153.6 to -143.1 ps
-   * - setup of ``apb_enable``, ``apb_sel`` and ``apb_addr`` bits 0, 1, 2,
-       10 and 11 to ``pclk``
-     - 5.1 to 10.9 ps longer, at most 454.3 ps
-     - 3.4 to 6.5 ps longer, at most 245.3 ps
+     - -229.1 to -216.2 ps
+     - -153.6 to -147.8 ps
+   * - setup of ``apb_enable``, ``apb_addr[1]``, ``apb_addr[10]`` and
+       ``apb_addr[11]`` to ``pclk``
+     - 5.1 to 9.3 ps longer, at most 449.0 ps
+     - 2.9 to 4.9 ps longer, at most 240.4 ps
    * - hold of ``apb_enable`` and ``apb_addr[1]`` to ``pclk``
-     - -9.2 to -16.2 ps, -36.3 to -45.8 ps
-     - +2.0 to -1.6 ps, -15.3 to -16.8 ps
+     - -9.2 to -14.6 ps, -36.3 to -44.0 ps
+     - +2.0 to -0.5 ps, -15.3 to -15.8 ps
 
 The address bits 4 and 5 now also select the clearing aliases. The view
-check of run 13 gives a shortest clock-to-output of 407.8 ps slow and 247.6 ps
-fast from ``clk`` and 164.7 ps and 91.5 ps from ``pclk``, against release
+check of run 14 gives a shortest clock-to-output of 406.1 ps slow and 246.6 ps
+fast from ``clk`` and 165.5 ps and 91.7 ps from ``pclk``, against release
 1.0's 406.1, 246.6, 165.2 and 91.5 ps.
 

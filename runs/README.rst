@@ -154,3 +154,12 @@ reports.
      - 0 (the changed nets only)
      - none from the scratch router; 34 corner spacings in sign-off's routing check, 11 in its DRC
      - 23,175 um2 (56%)
+   * - 14
+     - ECO 1 on 43fd8bc
+     - ECO 1 routed on the whole database in a new session, to GDS, views, the ECO's own checks and sign-off; release 1.0 rebuilt on a new machine
+     - +4.1 ps extracted
+     - 0
+     - +2.5 ps extracted (FF)
+     - 0 (the changed nets only)
+     - none from the router; none in sign-off's routing check or its DRC
+     - 23,175 um2 (56%)

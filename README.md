@@ -113,55 +113,46 @@ bench and `design.json` in a copy under `build/eco1/src`. `eco/eco1_edit.tcl`
 maps the patch logic of `eco/eco1_patch.sv` to cells and joins it to release
 1.0's final database at points that it finds by query, places the new cells in
 free sites beside the logic they join and stitches the new registers into
-their scan chains. `eco/eco1_route.tcl` routes the changed nets in a scratch
-session in which every other net is held as fixed special wiring, reads the
-wires back, fills and writes the final database. The records are
-`runs/12_eco1.rst` and `runs/13_eco1_route.rst`. Run 13 also signed release
-1.0's database off again on this machine (SIGNOFF PASS, 31 checks).
+their scan chains. `eco/eco1_route.tcl` takes the clock nets' non-default
+rules and tapers off, runs the global router for the changed nets with every
+other net keeping release 1.0's guides, and runs the detailed router on the
+whole database in a session of its own for each attempt; it then fills and
+writes the final database. The records are `runs/12_eco1.rst`,
+`runs/13_eco1_route.rst` and `runs/14_eco1_whole_route.rst`.
 
 | database | configuration | name | what it signs off |
 |---|---|---|---|
 | `build/flow/8_final.odb` | `signoff/tpd.toml` | tpd | release 1.0 |
 | `build/eco1/8_final.odb` | `signoff/tpd_eco1.toml` | tpd-eco1 | release 1.1: the ECO's database against the patched RTL, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, and goals on the size of the change |
 
-Release 1.1 is not signed off. Run 12 (record in `runs/12_eco1.rst`) ran the
-ECO's sign-off on the ECO's first routed database, made by the route's
-scratch session in one pass, and it ended SIGNOFF FAIL with 26 checks passed.
-Four checks stand in `signoff/pending`: `routing` and `drc` on 81 and 14
-corner spacings between new wires and held nets, `rebuilt` because no views of
-the ECO are committed, and `record` because no passing sign-off gave
-`runs/signoff.csv` a row for tpd-eco1. `frozen` failed there only on the
-registers and gates that the configuration now excepts. The route stage routes
-such held nets again in up to three passes and then goes on with the database.
-Run 13 (record in `runs/13_eco1_route.rst`) ran that stage, whose passes
-left 82, 57 and 33 held nets sharing a marker of the router's check with a
-new wire, and signed its database off: SIGNOFF OPEN with 28 checks passed,
-`frozen` and the goals among them, and 34 corner spacings in routing and 11
-in DRC open. Its views are now committed, so `rebuilt` left the pending list,
-and three rows stay there: `routing`, `drc` and `record`.
-Two more ways of routing in the scratch session were tried in run 13 and
-stopped, as its record gives: keeping the nets near the new wires as regular
-nets with their guides, and the same nets without guides.
+Run 14 (record in `runs/14_eco1_whole_route.rst`) routed the ECO on the
+whole database in a new session. The detailed router ended with no
+violation, and the ECO's sign-off with `--record` passed every check but the
+three rows that `signoff/pending` still held for routing, DRC and the
+record, each of which failed only because nothing failed under it. The rows
+were removed, and the sign-off ran again on the same database: routing and
+DRC passed there, and its fault and record checks had not ended when the
+record was written, so release 1.1 has no SIGNOFF PASS line of its own yet.
+`signoff/pending` is empty.
 
-| target | specification | measured on the ECO's database after the route stage's three passes | run |
+| target | specification | measured on the ECO's database | run |
 |---|---|---|---|
-| setup at SS, both modes, every corner | not negative | +4.1 ps | 13 |
-| hold at FF, both modes | not negative | +1.7 ps | 13 |
-| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 13 |
-| bench on RTL, both netlists (gatesim) | 12 of 12 runs | bench 16 of 16 items, gatesim 24 of 24 | 13 |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of lines, 99.6% of branches, 28 of 30 and 20 of 20 | 13 |
-| crossings | qualified or synchronized | 8 of 8, `counter_clear` qualified with `counter_select` | 13 |
-| routing and DRC | no violation | 34 corner spacings in routing, 11 in DRC; open | 13 |
-| LVS, grid, IR, power | as release 1.0 | passed, 89.2 mW, 1.91% drop | 13 |
-| frozen figures | cells_added at most 270, cells_moved 0, nets_rerouted at most 800 | 269, 0, 783 | 13 |
-| faults | the dropped event of a clearing copy fails the bench | passed | 13 |
-| own checks (`make eco1-check-own`) | pass | 6 of 6 | 13 |
+| setup at SS, both modes, every corner | not negative | +4.1 ps | 14 |
+| hold at FF, both modes | not negative | +2.5 ps | 14 |
+| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 14 |
+| bench on RTL, both netlists (gatesim) | 12 of 12 runs | bench 16 of 16 items, gatesim 24 of 24 | 14 |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | coverage 3 of 3 items, mutants 2 of 2 items passed | 14 |
+| crossings | qualified or synchronized | 8 of 8, `counter_clear` qualified with `counter_select` | 14 |
+| routing and DRC | no violation | none from the router; routing and DRC checks without a failing item | 14 |
+| LVS, grid, IR, power | as release 1.0 | passed, 89.24 mW, 1.91% drop | 14 |
+| frozen figures | cells_added at most 270, cells_moved 0, nets_rerouted at most 800 | 269, 0, 487 | 14 |
+| faults | the dropped event of a clearing copy fails the bench | passed | 14 |
+| own checks (`make eco1-check-own`) | pass | 6 of 6 | 14 |
 
 CI runs the ECO's lock, design, bench and mutants on every landing. The
-ECO's LEF abstract and Liberty views of run 13 are committed in `views/eco1`,
-and the rebuilt check of tpd-eco1 passes on them (`--only rebuilt`); the LEF
-equals release 1.0's, and the integration notes give the Liberty arcs that
-moved.
+ECO's LEF abstract and Liberty views of run 14 are committed in `views/eco1`,
+and the rebuilt check of tpd-eco1 passes on them; the LEF equals release
+1.0's, and the integration notes give the Liberty arcs that moved.
 
 ## RTL freeze
 
@@ -221,8 +212,9 @@ bench and mutants of the ECO's configuration on the patched copy of the
 sources. The ECO's layout needs release 1.0's routed database, which CI does
 not build, so CI neither places nor routes the ECO, and the ECO's layout is
 signed off only by `make signoff`. It takes about 15 to 25 minutes on this
-machine: a dry run of `.ci/run` on a clean clone of commit 3f0fb6a with an
-empty home folder printed "ci: 6 passed, 0 failed" after about 19 minutes.
+machine: a dry run of `.ci/run` on a clean clone of commit 40e58b4 with an
+empty home folder printed "ci: 6 passed, 0 failed" after 18 min 12 s, with
+the ECO's sign-off running beside it.
 
 The runs of this repository used these tool versions. From run 11 on, the
 versions of OpenROAD and Yosys are part of the stages' keys.
@@ -290,34 +282,35 @@ edit, route and sign-off configuration, and its views. What stays open for
 release 1.1:
 
 - The detailed router, started in a new session on a routed database of this
-  block, sees it differently from the route stage's session, for two reasons
-  traced in run 12 (the first inferred from where its markers sit): it ignores the tapers of the clock trees' non-default
-  rules at their pins and then reroutes the trunks (up to the DRT-1231 stop of
-  release 1.0's trials), and its check marks about 900 false spots at the
-  edges of its tiles, a net against itself. The ECO's route avoids the first
-  by routing in a scratch session with every other net held as special
-  wiring. Release 1.0's M4 spacing comes from two patches that none of the
-  router's iteration reports names; whether it added them after its last
-  check there or never saw the supply landing is not settled.
-- The scratch router does not hold its new wires to corner spacing against
-  the held shapes: 81 corner spacings in routing and 14 in DRC on the ECO's
-  first routed database (run 12). The route stage's three passes, which
-  route the marked held nets again, leave 34 and 11 (run 13). Run 13 tried two more
-  ways in the scratch session. Nets near the new wires kept as regular nets
-  with release 1.0's guides let the router end clean, but it rerouted 447 of
-  them, some 65 um from the ECO, and its patches there missed corner spacing
-  to held nets. Without guides, the router routed 4,905 of them afresh and
-  left 443 shorts. A regular net beside special wiring reads to the router as
-  about 1,500 end-of-line violations that the two nets do not have when both
-  are regular. Not tried: a detailed route of the whole database in a new
-  session with the clock nets' rules and tapers taken off, at about 16
-  minutes an iteration over the whole die. `routing`, `drc` and `record` of
-  tpd-eco1 stand in `signoff/pending`, and release 1.1 is not signed off.
-- Two changes to release 1.0's files came with the ECO: the three committed
-  Liberty views list the two timing groups of `rst_n` in the order in which
-  `make views` writes them on this machine (equal values, swapped order), and
-  the bench's `registers` run no longer lists 0x030 to 0x03C among the unmapped
-  addresses in the patched copy. Release 1.0's own bench is unchanged.
+  block, ignores the tapers of the clock trees' non-default rules at their
+  pins and reroutes the trunks (run 12). The ECO's route takes those rules
+  off the 22 clock nets first, so in release 1.1's database the clock nets
+  keep release 1.0's wires but carry no non-default rule. The router's check,
+  `drt::check_drc`, also marks about 900 false spots at the edges of its
+  tiles in a new session, a net against itself (run 12); the ECO does not
+  use that check.
+- The first attempt of the ECO's detailed router stops on DRT-1231 at the
+  scan enable pin of `u_front.second_slot[2][143]`, a net that the ECO does
+  not change, and the route stage then takes that net's wires off and routes
+  it again in a second attempt (run 14). Why the pin has no access point in a
+  new session is not settled.
+- The route stage's line on the other nets that take the router's wires
+  counts 86, of which 21 are clock nets whose DEF entries list their pins in
+  another order with the same wires (run 14).
+- The two timing groups of `rst_n` in the Liberty views come out in an order
+  that depends on the machine. This machine writes release 1.0's order, and
+  the committed views of release 1.0 are its own files again (run 14).
+- Release 1.0's M4 spacing on `net9947` comes from two patches that none of
+  the router's iteration reports names; whether the route stage added them
+  after its last check there or never saw the supply landing is not settled.
+  The ECO's router, in a new session, sees such landings as the DRC deck does.
+- Release 1.1 was not built from a clean checkout at its release commit with
+  `make signoff`, `make views` and `signoff run ... --release` on both
+  configurations. Its figures come from run 14, whose release 1.0 database
+  was built from the working tree of 8f9f68c and signed off in two parts.
+- One change in the patched copy touches a run of release 1.0's bench: its
+  `registers` run no longer lists 0x030 to 0x03C among the unmapped
+  addresses. Release 1.0's own bench is unchanged.
 - The bench's checks of an event in the cycle of a clearing copy do not pin
   which clk cycle counts an event at a port, since the interface document
   gives no such delay, and the abandoned clearing read that waits behind an
