@@ -12,13 +12,16 @@
    "spec": "doc/spec.rst",
 --- a/rtl/tpd_regs.sv
 +++ b/rtl/tpd_regs.sv
-@@ -38,10 +38,13 @@
+@@ -38,10 +38,16 @@
    logic        snapshot_ack_apb;
    logic        snapshot_busy;
    logic [1:0]  counter_select;
 +  logic        counter_clear;
    logic        counter_wait;
    logic        issued;
++  logic        clear_ready;
++  logic        status_ready;
++  logic [2:0]  core_reset_seen;
 +  logic        clear_lost;
  
    logic        setup;
@@ -26,15 +29,22 @@
    logic [3:0]  word;
    logic        mapped;
    logic        read_only;
-@@ -53,6 +56,7 @@
+@@ -50,9 +56,14 @@
+   logic        commit_accept;
+   logic        resend_issue;
+   logic        counter_start;
++  logic        counter_open;
    logic        issue;
    logic        finish;
    logic        error;
 +  logic        status_read;
++  logic        status_served;
++  logic        core_reset_long;
++  logic        lost;
    logic [31:0] read_value;
    logic [31:0] alpha_low;
    logic [31:0] alpha_high;
-@@ -63,18 +67,23 @@
+@@ -63,18 +74,23 @@
    logic        take;
    logic        snapshot_request_core;
    logic        snapshot_ack;
@@ -61,7 +71,31 @@
    assign mapped = ~|apb_addr[11:6] & ~|apb_addr[1:0] & (word[3] ? ~word[2] : ~&word[2:1]);
    assign read_only = word[3] | word[2];
    assign counter = word[3];
-@@ -169,6 +178,31 @@
+@@ -147,8 +163,11 @@
+     .data_out (snapshot_ack_apb)
+   );
+ 
++  // a waiting read is withdrawn when the requester drops apb_sel, and then neither
++  // issues a request nor completes
++  assign counter_open = counter_wait & apb_sel;
+   assign snapshot_busy = snapshot_request ^ snapshot_ack_apb;
+-  assign issue = (counter_start | (counter_wait & ~issued)) & ~snapshot_busy & ~core_reset_apb;
++  assign issue = (counter_start | (counter_open & ~issued)) & ~snapshot_busy & ~core_reset_apb;
+   assign finish = core_reset_apb | (issued & ~snapshot_busy);
+ 
+   always_ff @(posedge pclk) begin
+@@ -158,8 +177,8 @@
+       issued <= 1'b0;
+     end else begin
+       snapshot_request <= snapshot_request ^ issue;
+-      counter_wait <= counter_start | (counter_wait & ~finish);
+-      issued <= (counter_start | (counter_wait & ~finish)) & (issue | issued);
++      counter_wait <= counter_start | (counter_open & ~finish);
++      issued <= (counter_start | (counter_open & ~finish)) & (issue | issued);
+     end
+   end
+ 
+@@ -169,6 +188,53 @@
      end
    end
  
@@ -75,25 +109,47 @@
 +    end
 +  end
 +
-+  // An APB reset that abandons a clearing read after its request went out loses the
-+  // value that the core copied and cleared. The flag survives the APB reset and
-+  // clears when a read of STATUS returns it.
++  // A clearing read loses its value when its request went out and the read ends
++  // without being served: at an APB reset, when the requester withdraws it, or when a
++  // core reset refuses it. A served value is lost too when the requester withdraws in
++  // the cycle in which apb_ready is 1.
++  always_ff @(posedge pclk) begin
++    if (apb_reset) begin
++      clear_ready <= 1'b0;
++      status_ready <= 1'b0;
++    end else begin
++      clear_ready <= counter_open & apb_enable & issued & ~snapshot_busy & ~core_reset_apb & counter_clear;
++      status_ready <= status_read;
++    end
++  end
++
++  assign lost = (counter_wait & issued & counter_clear & (apb_reset | ~apb_sel | core_reset_apb))
++      | (clear_ready & ~(apb_sel & apb_enable));
++
++  // Only a served read of STATUS that returned the bit clears it. A core reset that
++  // the register file sees at four successive edges clears it too: no request goes
++  // out at those edges, so every copy came before the core reset began.
 +  assign status_read = setup & mapped & ~apb_write & (word == 4'd4);
++  assign status_served = status_ready & apb_rdata[2] & apb_sel & apb_enable;
 +
 +  always_ff @(posedge pclk) begin
-+    if (core_reset_apb) begin
++    core_reset_seen <= {core_reset_seen[1:0], core_reset_apb};
++  end
++
++  assign core_reset_long = core_reset_apb & (&core_reset_seen);
++
++  always_ff @(posedge pclk) begin
++    if (core_reset_long) begin
 +      clear_lost <= 1'b0;
-+    end else if (apb_reset) begin
-+      clear_lost <= clear_lost | (counter_wait & issued & counter_clear);
-+    end else if (status_read) begin
-+      clear_lost <= 1'b0;
++    end else begin
++      clear_lost <= lost | (clear_lost & ~status_served);
 +    end
 +  end
 +
    // read data
    for (genvar h = 0; h < 4; h++) begin : g_alpha
      assign alpha_low[8 * h +: 8] = {3'd0, staging_alpha[5 * h +: 5]};
-@@ -185,7 +219,7 @@
+@@ -185,7 +251,7 @@
        3'd1: read_value = alpha_high;
        3'd2: read_value = beta_word;
        3'd3: read_value = {31'd0, busy};
@@ -102,15 +158,26 @@
        default: read_value = hold ? '0 : commit_block;
      endcase
    end
-@@ -238,12 +272,28 @@
+@@ -200,7 +266,7 @@
+       apb_ready <= 1'b1;
+       apb_slverr <= error;
+       apb_rdata <= (apb_write || error) ? '0 : read_value;
+-    end else if (counter_wait && finish) begin
++    end else if (counter_open && finish) begin
+       apb_ready <= 1'b1;
+       apb_slverr <= core_reset_apb;
+       apb_rdata <= core_reset_apb ? '0 : snapshot;
+@@ -238,12 +304,28 @@
  
    always_ff @(posedge clk) begin
      if (take) begin
 -      commit_block <= decoded_next;
 +      commit_block <= block_next;
-+    end
-+  end
-+
+     end
+   end
+ 
+-  // core counters
+-  assign decoded_next = decoded_blocks + {31'd0, decode_start};
 +  // decode starts since the core reset, which number the blocks for COMMIT_BLOCK;
 +  // DECODED_BLOCKS counts the same events but is cleared by its alias
 +  assign block_next = block_count + {31'd0, decode_start};
@@ -120,11 +187,9 @@
 +      block_count <= '0;
 +    end else begin
 +      block_count <= block_next;
-     end
-   end
- 
--  // core counters
--  assign decoded_next = decoded_blocks + {31'd0, decode_start};
++    end
++  end
++
 +  // core counters; a clearing copy starts the counter again from this cycle's event
 +  assign snapshot_copy = snapshot_request_core ^ snapshot_ack;
 +
@@ -134,7 +199,7 @@
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -252,10 +302,10 @@
+@@ -252,10 +334,10 @@
        dropped_blocks <= '0;
        decoded_blocks <= '0;
      end else begin
@@ -149,7 +214,7 @@
      end
    end
  
-@@ -280,7 +330,7 @@
+@@ -280,7 +362,7 @@
    end
  
    always_ff @(posedge clk) begin

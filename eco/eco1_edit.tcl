@@ -138,6 +138,37 @@ proc increment_term {register settled} {
   error "eco1: no increment term in [$sum getName]"
 }
 
+# the chain pins that a flop's output reaches, directly or through buffers
+proc is_chain_pin {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set name [[$iterm getInst] getName]
+  return [expr {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* $name]) || ($pin eq "A" && [string match scan_out_gate* $name])}]
+}
+
+# The pin that takes the new QN: the first of the buffers in front of the chain pin when
+# every buffer and net on the way serves the chain alone, else the chain pin itself.
+# Each entry is the pin and whether the way to it is the chain's alone.
+proc chain_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_chain_pin $iterm]} {
+      lappend found [list $iterm 1]
+    } elseif {[is_buffer [$iterm getInst]]} {
+      set output [[$iterm getInst] findITerm Y]
+      foreach entry [chain_load [$output getNet]] {
+        lassign $entry pin alone
+        if {$alone && [llength [[$output getNet] getITerms]] == 2} {
+          lappend found [list $iterm 1]
+        } else {
+          lappend found [list $pin 0]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # boundary of the patch: each input port bit on its net, and the loads that each
 # output port bit takes over
 set inputs [dict create \
@@ -150,7 +181,9 @@ set inputs [dict create \
   request_n [pin_net [flop u_regs.snapshot_request] QN] \
   counter_wait_n [pin_net [flop u_regs.counter_wait] QN] \
   issued_n [pin_net [flop u_regs.issued] QN] \
+  acknowledge_apb_n [pin_net [flop u_regs.u_snapshot_ack_sync.data_out] QN] \
   read_data_2 [pin_net [bit u_regs.apb_rdata 2] D] \
+  read_data_2_out_n [pin_net [bit u_regs.apb_rdata 2] QN] \
   request_core_n [pin_net [flop u_regs.u_snapshot_request_sync.data_out] QN] \
   acknowledge_n [pin_net [flop u_regs.snapshot_ack] QN] \
   valid_n [pin_net [flop u_pattern.word_valid] QN] \
@@ -175,6 +208,24 @@ set takeovers {}
 set address_net [dict get $inputs "apb_addr\[4\]"]
 dict set takeovers address_4 [lmap iterm [$address_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 dict set takeovers read_data_2_next [list [[bit u_regs.apb_rdata 2] findITerm D]]
+
+# Every logic load of the waiting flag takes the open wait instead. The scan chain keeps
+# the flop's own output, and a buffer that serves both is refused.
+set wait_net [pin_net [flop u_regs.counter_wait] QN]
+set wait_chain [chain_load $wait_net]
+if {[llength $wait_chain] != 1 || ![lindex $wait_chain 0 1]} {
+  error "eco1: the chain load of u_regs.counter_wait is not its own"
+}
+set wait_loads {}
+foreach iterm [$wait_net getITerms] {
+  if {[$iterm isInputSignal] && $iterm ne [lindex $wait_chain 0 0]} {
+    if {[is_buffer [$iterm getInst]]} {
+      error "eco1: u_regs.counter_wait reaches its logic loads through [[$iterm getInst] getName]"
+    }
+    lappend wait_loads $iterm
+  }
+}
+dict set takeovers wait_open_n $wait_loads
 foreach flop_inst $low_flops index {0 1 2 3 4} {
   dict set takeovers "low_bits_next\[$index\]" [list [$flop_inst findITerm D]]
 }
@@ -374,47 +425,26 @@ foreach entry $gated {
 puts "eco1: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
 # Each new flop is clocked, enabled and stitched as the flop of its chain that it
-# follows: block_count[i] after decoded_blocks[i], the two pclk flops in chain 11 after
-# counter_select. The chain's next pin, or the buffer in front of it, takes the new QN.
-proc is_chain_pin {iterm} {
-  set pin [[$iterm getMTerm] getName]
-  set name [[$iterm getInst] getName]
-  return [expr {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* $name]) || ($pin eq "A" && [string match scan_out_gate* $name])}]
-}
-
-# The pin that takes the new QN: the first of the buffers in front of the chain pin when
-# every buffer and net on the way serves the chain alone, else the chain pin itself.
-# Each entry is the pin and whether the way to it is the chain's alone.
-proc chain_load {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[is_chain_pin $iterm]} {
-      lappend found [list $iterm 1]
-    } elseif {[is_buffer [$iterm getInst]]} {
-      set output [[$iterm getInst] findITerm Y]
-      foreach entry [chain_load [$output getNet]] {
-        lassign $entry pin alone
-        if {$alone && [llength [[$output getNet] getITerms]] == 2} {
-          lappend found [list $iterm 1]
-        } else {
-          lappend found [list $pin 0]
-        }
-      }
-    }
-  }
-  return $found
-}
-
+# follows: block_count[i] after decoded_blocks[i], and each pclk flop in chain 11 after
+# a flop of the register file of its own. The chain's next pin, or the buffer in front of
+# it, takes the new QN.
+set pclk_follows [dict create \
+  counter_clear [bit u_regs.counter_select 0] \
+  clear_lost [bit u_regs.counter_select 1] \
+  clear_ready [flop u_regs.counter_wait] \
+  status_ready [flop u_regs.issued] \
+  "core_reset_seen\\\[0\\\]" [flop u_regs.snapshot_request] \
+  "core_reset_seen\\\[1\\\]" [flop u_regs.resend] \
+  "core_reset_seen\\\[2\\\]" [flop u_regs.commit_request]]
 set follows {}
 foreach inst $new_flops {
   set name [$inst getName]
   if {[regexp {block_count\\\[(\d+)\\\]} $name -> index]} {
     dict set follows $inst [bit u_regs.decoded_blocks $index]
-  } elseif {[string match *counter_clear* $name]} {
-    dict set follows $inst [bit u_regs.counter_select 0]
+  } elseif {[regsub {\$.*} [string range $name 7 end] {} register] >= 0 && [dict exists $pclk_follows $register]} {
+    dict set follows $inst [dict get $pclk_follows $register]
   } else {
-    dict set follows $inst [bit u_regs.counter_select 1]
+    error "eco1: no chain place for $name"
   }
 }
 dict for {inst previous} $follows {

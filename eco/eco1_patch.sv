@@ -15,8 +15,11 @@ module tpd_eco1_patch (
   input  logic        request_n,
   input  logic        counter_wait_n,
   input  logic        issued_n,
+  input  logic        acknowledge_apb_n,
   input  logic        read_data_2,
+  input  logic        read_data_2_out_n,
   output logic        address_4,
+  output logic        wait_open_n,
   output logic        read_data_2_next,
   input  logic        request_core_n,
   input  logic        acknowledge_n,
@@ -40,6 +43,16 @@ module tpd_eco1_patch (
   logic        issue;
   logic        status_read;
   logic        counter_clear;
+  logic        counter_wait;
+  logic        issued;
+  logic        counter_open;
+  logic        snapshot_busy;
+  logic        clear_ready;
+  logic        status_ready;
+  logic        status_served;
+  logic [2:0]  core_reset_seen;
+  logic        core_reset_long;
+  logic        lost;
   logic        clear_lost;
   logic        snapshot_copy;
   logic [3:0]  cleared;
@@ -70,16 +83,41 @@ module tpd_eco1_patch (
     end
   end
 
+  // a waiting counter read withdrawn by the requester neither issues nor completes
+  assign counter_wait = ~counter_wait_n;
+  assign issued = ~issued_n;
+  assign counter_open = counter_wait & apb_sel;
+  assign wait_open_n = ~counter_open;
+  assign snapshot_busy = request_n ^ acknowledge_apb_n;
+
   // lost clearing read, returned in STATUS bit 2
   assign status_read = setup & ~apb_write & (apb_addr == 12'h010);
 
   always_ff @(posedge pclk) begin
-    if (core_reset_apb) begin
+    if (apb_reset) begin
+      clear_ready <= 1'b0;
+      status_ready <= 1'b0;
+    end else begin
+      clear_ready <= counter_open & apb_enable & issued & ~snapshot_busy & ~core_reset_apb & counter_clear;
+      status_ready <= status_read;
+    end
+  end
+
+  assign lost = (counter_wait & issued & counter_clear & (apb_reset | ~apb_sel | core_reset_apb))
+      | (clear_ready & ~(apb_sel & apb_enable));
+  assign status_served = status_ready & ~read_data_2_out_n & apb_sel & apb_enable;
+
+  always_ff @(posedge pclk) begin
+    core_reset_seen <= {core_reset_seen[1:0], core_reset_apb};
+  end
+
+  assign core_reset_long = core_reset_apb & (&core_reset_seen);
+
+  always_ff @(posedge pclk) begin
+    if (core_reset_long) begin
       clear_lost <= 1'b0;
-    end else if (apb_reset) begin
-      clear_lost <= clear_lost | (~counter_wait_n & ~issued_n & counter_clear);
-    end else if (status_read) begin
-      clear_lost <= 1'b0;
+    end else begin
+      clear_lost <= lost | (clear_lost & ~status_served);
     end
   end
 
