@@ -174,11 +174,15 @@ APB reset
 ---------
 
 ``presetn`` is handled as ``rst_n`` but in the ``pclk`` domain. If the first
-``pclk`` edge that samples ``presetn`` at 0 is edge ``j``, a transfer that is
-still open at edge ``j + 2`` is abandoned, and ``apb_ready`` is 0 at every edge
-from ``j + 3`` while the register file is in reset. If the first ``pclk`` edge
-that samples ``presetn`` at 1 is edge ``k``, a setup phase sampled at edge
-``k + 3`` or later is served. An APB reset returns the staging
+``pclk`` edge that samples ``presetn`` at 0 is edge ``j``, a transfer whose
+setup phase is sampled at edge ``j + 1`` completes at edge ``j + 2`` with its
+effect, unless it is a counter read that has to wait. A transfer still waiting
+at edge ``j + 2`` is abandoned, and ``apb_ready`` is 0 at every edge from
+``j + 3`` while the register file is in reset. The requester, being reset by
+``presetn`` as well, may drop an open transfer at any edge after ``presetn``
+falls, and that transfer is abandoned as at edge ``j + 2``. If the first
+``pclk`` edge that samples ``presetn`` at 1 is edge ``k``, a setup phase
+sampled at edge ``k + 3`` or later is served. An APB reset returns the staging
 registers and the status to their defaults, leaves the committed set and the
 core's tables as they are, and leaves decoding untouched.
 
@@ -357,21 +361,23 @@ holds for any ``clk`` period up to 1.9 ns.
    * - a counter read while the core reset is asserted (STATUS bit 1)
      - completes in its first access cycle with ``apb_slverr`` at 1 and
        ``apb_rdata`` 0
-   * - a core reset that starts while a counter read waits
-     - the read completes with ``apb_slverr`` at 1 and ``apb_rdata`` 0 within
-       four ``pclk`` edges of the first one that samples ``rst_n`` at 0; if the
-       core's answer was already on its way, the read may instead complete
-       normally, and which of the two happens is free
+   * - a core reset that starts while a counter read waits, ``j`` counted in
+       ``pclk`` edges
+     - the read ends at edge ``j + 3`` at the latest. It completes normally if
+       ``apb_ready`` was already registered for it at edge ``j + 1`` or
+       earlier, and otherwise at edge ``j + 3`` with ``apb_slverr`` at 1 and
+       ``apb_rdata`` 0
    * - a counter read in the first cycle after the core reset ends
      - served normally; the counters read 0
    * - an APB reset during a counter read
      - the transfer is abandoned; the next transfer after the APB reset is
        served normally
    * - a counter read whose setup phase is sampled at edge ``k + 3`` after an
-       APB reset in which only edge ``j = k - 1`` sampled ``presetn`` at 0
-     - served, but it may wait four ``pclk`` cycles, because the reset returns
-       the snapshot request to 0 and the acknowledge from the core follows it
-       only at that edge
+       APB reset in which at most one edge sampled ``presetn`` at 0
+     - served, but it may wait four ``pclk`` cycles, or five after a pulse that
+       no edge sampled (``j = k``), because the reset returns the snapshot
+       request to 0 and the acknowledge from the core follows it only at edge
+       ``k + 3``, or ``k + 4`` after such a pulse
 
 Clearing reads
 ~~~~~~~~~~~~~~
