@@ -204,13 +204,14 @@ A reset reaches the logic behind a synchronizer on that synchronizer's clock.
 If the first rising edge that samples the reset at 0 is edge ``j``, the logic
 is in reset from edge ``j + 2``. If the first edge that samples it at 1 again
 is edge ``k``, the first beat of a block or an APB setup phase is accepted
-from edge ``k + 3`` on. The interface description gives the outcome at the
-ports for each case.
+from edge ``k + 3`` on. For a pulse that no rising edge samples, ``j`` and
+``k`` are both the first edge after it. The interface description gives the
+outcome at the ports for each case.
 
-The committed tables return to their defaults only at a ``pclk`` edge at
-which both resets are active. At power-up the parent must therefore hold
-``rst_n`` and ``presetn`` low together over at least one rising edge of
-``pclk``, with both clocks running. Otherwise the end of the core reset sends
+The committed tables return to their defaults only when the edges ``j`` to
+``k`` of the two resets, counted in ``pclk`` edges, have an edge in common.
+At power-up the parent must therefore hold ``rst_n`` and ``presetn`` low
+together over at least one rising edge of ``pclk``, with both clocks running. Otherwise the end of the core reset sends
 the power-up content of the committed set to the core.
 
 In mode func the constraints bound the path from each reset pin to its first

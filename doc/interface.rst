@@ -166,6 +166,11 @@ edge that samples ``rst_n`` at 1 again is edge ``k``, the core accepts a beat
 from edge ``k + 3`` on. A block whose beats span the reset is lost and is not
 counted as dropped.
 
+The register file sees the core reset through its own synchronizer on
+``pclk``. With ``j`` and ``k`` counted in ``pclk`` edges, STATUS bit 1 reads 1,
+and commits and counter reads are refused, for setup phases sampled at edges
+``j + 2`` to ``k + 2``.
+
 When the core reset ends, the register file sends the committed table set to
 the core again. The first block after the reset has its decode start at least
 512 cycles later, so it decodes with the committed set.

@@ -586,11 +586,11 @@ Table writes go to staging registers in the pclk domain. A commit copies them
 to a committed set in the pclk domain and sends that set to the core in one
 request and acknowledge handshake. The committed set is held stable during the
 handshake and changes only at a commit. It returns to the defaults only while
-both resets are asserted, so that neither reset alone loses it. Whenever a core
-reset ends, the pclk side sends the committed set again, so the core never
-decodes with tables that software did not choose. The resend is complete within
-about six pclk periods, far less than the 512 cycles before the first block's
-decode start. A block decodes with the set in force at its decode start.
+the register file sees both resets, so that neither reset alone loses it.
+Whenever a core reset ends, the pclk side sends the committed set again, so the
+core never decodes with tables that software did not choose. The resend is
+complete within about six pclk periods, far less than the 512 cycles before the
+first block's decode start. A block decodes with the set in force at its decode start.
 
 Counters cross by a snapshot handshake during which ``apb_ready`` is held low.
 A counter read during a core reset, or one whose handshake a core reset cuts,
