@@ -196,9 +196,10 @@ synchronously, so the clocks must run while a reset is asserted.
        the reset ends.
    * - ``presetn``
      - ``u_apb_reset`` on ``pclk``
-     - Returns the staging registers and the status to their defaults, and
-       abandons an open transfer with ``apb_ready`` at 0. The committed set
-       and the core's tables stay as they are, and decoding goes on.
+     - Returns the staging registers to their defaults and leaves STATUS,
+       COMMIT_BLOCK, the counters, the committed set and the core's tables as
+       they are. It abandons an open transfer with ``apb_ready`` at 0, and
+       decoding goes on.
 
 A reset reaches the logic behind a synchronizer on that synchronizer's clock.
 If the first rising edge that samples the reset at 0 is edge ``j``, the logic

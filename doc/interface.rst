@@ -187,9 +187,13 @@ at edge ``j + 2`` is abandoned, and ``apb_ready`` is 0 at every edge from
 ``presetn`` as well, may drop an open transfer at any edge after ``presetn``
 falls, and that transfer is abandoned as at edge ``j + 2``. If the first
 ``pclk`` edge that samples ``presetn`` at 1 is edge ``k``, a setup phase
-sampled at edge ``k + 3`` or later is served. An APB reset returns the staging
-registers and the status to their defaults, leaves the committed set and the
-core's tables as they are, and leaves decoding untouched.
+sampled at edge ``k + 3`` or later is served.
+
+An APB reset returns the staging registers to their defaults and leaves
+STATUS, COMMIT_BLOCK, the counters, the committed set and the core's tables as
+they are, and decoding goes on. No STATUS bit is reset by it. Bit 0 follows the
+commit handshake, bit 1 the core reset, and bit 2 survives it (see
+`Clearing reads`_).
 
 APB transfers
 -------------
@@ -235,58 +239,58 @@ Registers
    * - 0x00C
      - COMMIT
      - read-write
-     - 0
+     - bit 0 follows the commit handshake
      - write 1 to bit 0 to commit the staging set; reads bit 0 as busy
    * - 0x010
      - STATUS
      - read-only
-     - 0
+     - bits 0 and 1 follow the commit handshake and the core reset
      - bit 0 commit busy, bit 1 core reset active, bit 2 clearing read
        lost (ECO 1)
    * - 0x014
      - COMMIT_BLOCK
      - read-only
-     - 0
+     - 0 at a core reset
      - number of the first block decoded with the last committed set
    * - 0x020
      - CORRECTED_BITS
      - read-only
-     - 0
+     - 0 at a core reset
      - corrected-bit counter
    * - 0x024
      - EMPTY_LISTS
      - read-only
-     - 0
+     - 0 at a core reset
      - empty-list counter
    * - 0x028
      - DROPPED_BLOCKS
      - read-only
-     - 0
+     - 0 at a core reset
      - dropped-block counter
    * - 0x02C
      - DECODED_BLOCKS
      - read-only
-     - 0
+     - 0 at a core reset
      - decoded-block counter
    * - 0x030
      - CORRECTED_BITS_CLEAR
      - read-only (ECO 1)
-     - 0
+     - 0 at a core reset
      - CORRECTED_BITS, cleared by the read
    * - 0x034
      - EMPTY_LISTS_CLEAR
      - read-only (ECO 1)
-     - 0
+     - 0 at a core reset
      - EMPTY_LISTS, cleared by the read
    * - 0x038
      - DROPPED_BLOCKS_CLEAR
      - read-only (ECO 1)
-     - 0
+     - 0 at a core reset
      - DROPPED_BLOCKS, cleared by the read
    * - 0x03C
      - DECODED_BLOCKS_CLEAR
      - read-only (ECO 1)
-     - 0
+     - 0 at a core reset
      - DECODED_BLOCKS, cleared by the read
 
 Unused bits read as 0 and are ignored on writes. The staging registers reset to
@@ -332,8 +336,9 @@ commit. A write of 0 to COMMIT bit 0 does nothing.
    * - a core reset alone after staging writes without a commit
      - the committed set, not the staging one, is sent again
    * - an APB reset alone
-     - staging registers and status go to defaults; the committed set and the
-       core's tables stay, and decoding goes on
+     - the staging registers go to their defaults. STATUS, COMMIT_BLOCK, the
+       counters, the committed set and the core's tables stay as they are, and
+       decoding goes on
    * - an APB reset alone, then a core reset alone
      - the committed set from before the APB reset is sent again
 
