@@ -307,14 +307,19 @@ Tables and commit
 
 Writes to ALPHA_LOW, ALPHA_HIGH and BETA change only the staging set. A write
 of 1 to COMMIT bit 0 copies the staging set to the committed set and sends it
-to the core. Busy (COMMIT bit 0 and STATUS bit 0) reads 1 while the core does
-not hold the committed set: from the cycle after the commit write until the core
-takes the set, and from the start of a core reset, as the pclk domain sees it
-(STATUS bit 1), until the core has taken the set sent again after the reset. The core takes the set between
-two decode starts, and COMMIT_BLOCK then gives the number of the first block
-decoded with it, counting decode starts from 0 after the core reset. Every
-block with that number or higher decodes with the new set, until the next
-commit. A write of 0 to COMMIT bit 0 does nothing.
+to the core. A commit takes effect at the ``pclk`` edge that samples its setup
+phase, so an APB reset that cuts its access phase does not undo it.
+
+Busy (COMMIT bit 0 and STATUS bit 0) reads 1 while a set is on its way to the
+core. If the commit completes at edge ``a``, a read whose setup phase is
+sampled at ``a + 1`` reads busy as 1, and one sampled at ``a + 2`` or later
+reads 0 unless a core reset intervenes. Busy also reads 1 from edge ``j + 3``
+of a core reset, counted in ``pclk`` edges, until the acknowledge of the set
+sent again after the reset has passed its two ``pclk`` stages. The core takes
+the set between two decode starts, and COMMIT_BLOCK then gives the number of
+the first block decoded with it, counting decode starts from 0 after the core
+reset. Every block with that number or higher decodes with the new set, until
+the next commit. A write of 0 to COMMIT bit 0 does nothing.
 
 .. list-table::
    :header-rows: 1
