@@ -150,8 +150,10 @@ sampled the block's ``llr_start``, for every block, whatever the gaps between
 blocks. Blocks leave in the order they came. While ``dec_valid`` is 0,
 ``dec_start`` and ``dec_data`` are 0.
 
-The decisions are bit-exact with the reference model under the table set that
-was in force at the block's decode start (512 to 575 cycles after its beat 0).
+A block decodes with the table set held before the rising edge of ``clk``
+``512 + J`` after the one that sampled its ``llr_start``, ``J`` from 0 to 63.
+That edge is the block's decode start, and its decisions are bit-exact with the
+reference model under that set.
 
 Core reset
 ----------
@@ -355,8 +357,7 @@ that counter and answers. ``apb_ready`` stays 0 until the answer arrives, and
 it is 1 at the latest in the fourth access cycle, so a counter read waits at
 most three ``pclk`` cycles. A counter that increments in the cycle of the copy
 gives either value; the order is free. The clearing aliases fix that order
-(see `Clearing reads`_). Counter writes are ignored with
-``apb_slverr``.
+(see `Clearing reads`_). Counter writes are ignored with ``apb_slverr``.
 
 The bound follows from the two synchronizers. The request toggles at the
 ``pclk`` edge that samples the setup phase. The core takes it through two
@@ -367,6 +368,11 @@ periods, one of them for a first stage that resolves late, and two crossings
 that the timing constraints hold to 1 ns each. The first ``pclk`` stage
 therefore takes it at the next edge with about 4 ns to spare, and the bound
 holds for any ``clk`` period up to 1.9 ns.
+
+A drop counts at the ``clk`` edge after the one that sampled the missing
+``llr_valid`` or the new ``llr_start``, and a decode start at the edge given
+under `Decision output`_. A block's corrected bits and empty lists are all
+counted before its last decision beat leaves.
 
 .. list-table::
    :header-rows: 1

@@ -284,13 +284,15 @@ bands, each of eight tiles on eight consecutive cycles, one tile a cycle.
 Input and decode start
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A block arrives as 512 beats on consecutive cycles. Beat 0 carries
-``llr_start``. Let ``F`` be the cycle in which beat 0 is in the input register,
-one cycle after the port sampled it. The block's decode start ``D``
-is the first slot boundary at or after ``F + S0`` with ``S0 = 512``, so that
-``D = F + 512 + J`` with ``J`` from 0 to 63. Because ``S0`` is 512, every beat
-of the block is in before its decode starts: a block that is dropped at the
-input never starts decoding, and the region of the tile store advances only
+Times in the schedule count rising edges of ``clk``, and cycle ``t`` is the
+cycle that begins at edge ``t``. A block arrives as 512 beats on consecutive
+cycles. Beat 0 carries ``llr_start``. Let ``F`` be the edge that samples beat 0
+into the input register. The block's decode start ``D`` is the first slot
+boundary (the edge that ends a slot) at or after ``F + S0`` with ``S0 = 512``,
+so that ``D = F + 512 + J`` with ``J`` from 0 to 63. The block decodes with the
+table set that the core holds before edge ``D``. Because ``S0`` is 512, every
+beat of the block is in before its decode starts: a block that is dropped at
+the input never starts decoding, and the region of the tile store advances only
 after a block's 512th beat.
 
 Consecutive decode starts are at least eight slots apart, because ``D`` and the
@@ -380,10 +382,11 @@ from a band's first read to its last extrinsic write.
   ``R_out <= 1054``.
 
 ``R_out = 1,020`` (slot 15, phase 59, plus one cycle) leaves 25 cycles against
-the first hazard and 34 against the second. The latency is then ``L = 1 + 512
-+ J + R_out + 3 + (63 - J) + 1 = 1,600``, counting the input register, the
-distance to the decode start, the output buffer read, the serializer register,
-the entry into the output delay, the delay itself and the output register.
+the first hazard and 34 against the second. The latency is then ``L = 512 + J
++ R_out + 3 + (63 - J) + 2 = 1,600``, counting the distance to the decode start,
+the output buffer read, the serializer register, the entry into the output
+delay, the delay itself, and the output register with the next edge, which
+samples its ``dec_start``.
 
 Each band's last extrinsic tile is written ``W + 7 = 38`` cycles after its
 first read. The next half-iteration of the same block starts at least two slots
