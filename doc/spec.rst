@@ -369,7 +369,7 @@ cycles after the band's first read, and the merge needs all eight before it
 writes the band's first tile, so the datapath allows no ``W`` below 30. ``W``
 is 31, the least that is not a multiple of 4, so the merge never writes the
 bank that the front end reads, and the hard-decision delay is as short as it
-can be. ``W + 8 = 39`` is within the 72 cycles that the requirements allow
+can be. ``W + 7 = 38`` is within the 72 cycles that the requirements allow
 from a band's first read to its last extrinsic write.
 
 ``R_out`` follows from the output buffer's two hazards:

@@ -1,7 +1,7 @@
 include = ["signoff/tpd.limits.toml", "signoff/faults.toml", "signoff/tpd.sources.toml"]
 design = "design.json"
 
-# the flat block has about 77,000 cells, so every tool gets three times its usual time
+# the flat block has about 69,000 cells after synthesis (run 08), so every tool gets three times its usual time
 patience = 3
 
 [vars]
