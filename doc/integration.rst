@@ -212,8 +212,12 @@ outcome at the ports for each case.
 The committed tables return to their defaults only when the edges ``j`` to
 ``k`` of the two resets, counted in ``pclk`` edges, have an edge in common.
 At power-up the parent must therefore hold ``rst_n`` and ``presetn`` low
-together over at least one rising edge of ``pclk``, with both clocks running. Otherwise the end of the core reset sends
-the power-up content of the committed set to the core.
+together over at least one rising edge of ``pclk``, and ``rst_n`` low over at
+least four rising edges of ``pclk``, with both clocks running. Without the
+first, the end of the core reset sends the power-up content of the committed
+set to the core. Without the second, STATUS bit 2 of release 1.1 may read 1
+after power-up, because the register file clears it only for a core reset
+that it sees at four successive ``pclk`` edges.
 
 In mode func the constraints bound the path from each reset pin to its first
 stages to 1 ns, without a hold check. ``test_mode`` bypasses the
@@ -590,7 +594,9 @@ Release 1.1
 Release 1.1 is release 1.0 with ECO 1, made on release 1.0's final database.
 For the parent, only the register map changes: the clearing aliases at 0x030
 to 0x03C and STATUS bit 2 are new (*Sillimanite-TPD decoder interface*,
-section Clearing reads), and every other address behaves as in release 1.0.
+section Clearing reads), a waiting counter read can be withdrawn by the
+requester (section Counters), and every other address behaves as in release
+1.0.
 Ports, pin shapes and order, the outline, the supply pins and straps, the
 placement of every cell of release 1.0 and the clock trees stay as they were,
 so the floorplan, power, clock, reset and scan notes above hold unchanged.

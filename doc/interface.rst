@@ -203,9 +203,10 @@ APB transfers
 The register file is an APB3 completer. A transfer has a setup phase
 (``apb_sel`` at 1, ``apb_enable`` at 0) and an access phase (both at 1) that
 lasts until ``apb_ready`` is 1. ``apb_rdata`` and ``apb_slverr`` are valid in
-the access cycle with ``apb_ready`` at 1, and ``apb_rdata`` is 0 in every other
-cycle and for writes. Outside an access phase ``apb_ready`` has no meaning. Every access completes in its first access cycle except a
-counter read, which waits for the counter snapshot.
+the access cycle with ``apb_ready`` at 1, and ``apb_rdata`` is 0 whenever
+``apb_ready`` is 0, and for writes. Outside an access phase ``apb_ready`` has
+no meaning. Every access completes in its first access cycle except a counter
+read, which waits for the counter snapshot.
 
 An access to an address that is not in the map, a write to a read-only
 register, and an access with ``apb_addr[1:0]`` not 0 complete with
@@ -246,7 +247,8 @@ Registers
    * - 0x010
      - STATUS
      - read-only
-     - bits 0 and 1 follow the commit handshake and the core reset
+     - bits 0 and 1 follow the commit handshake and the core reset, bit 2 is
+       0 after a core reset of four ``pclk`` edges
      - bit 0 commit busy, bit 1 core reset active, bit 2 clearing read
        lost (ECO 1)
    * - 0x014
@@ -301,7 +303,8 @@ the default tables at every APB reset.
 The four clearing aliases at 0x030 to 0x03C and STATUS bit 2 were added by
 ECO 1 (release 1.1). In release 1.0 the aliases are outside the map, and
 STATUS bit 2 reads 0. Every other address behaves in release 1.1 as in
-release 1.0, and STATUS bit 2 can be 1 only after an alias read (see
+release 1.0, except that the requester can withdraw a waiting counter read
+(see `Counters`_), and STATUS bit 2 can be 1 only after an alias read (see
 `Clearing reads`_).
 
 Tables and commit
@@ -379,7 +382,8 @@ counted before its last decision beat leaves.
 
    * - case
      - outcome
-   * - a counter read while the core reset is asserted (STATUS bit 1)
+   * - a counter read while the register file sees the core reset (STATUS
+       bit 1)
      - completes in its first access cycle with ``apb_slverr`` at 1 and
        ``apb_rdata`` 0
    * - a core reset that starts while a counter read waits, ``j`` counted in
@@ -388,6 +392,11 @@ counted before its last decision beat leaves.
        ``apb_ready`` was already registered for it at edge ``j + 1`` or
        earlier, and otherwise at edge ``j + 3`` with ``apb_slverr`` at 1 and
        ``apb_rdata`` 0
+   * - the requester drops ``apb_sel`` while a counter read waits
+     - release 1.1 withdraws the read. It sends no request from then on and
+       never completes, and ``apb_ready`` and ``apb_rdata`` stay 0 for it.
+       Release 1.0 completes the read in its own time, with ``apb_ready`` at 1
+       and the value in ``apb_rdata`` for one cycle
    * - a counter read in the first cycle after the core reset ends
      - served normally; the counters read 0
    * - an APB reset during a counter read
@@ -409,54 +418,93 @@ the counter register at ``0x020 + 4k`` does, through the same snapshot
 handshake and within the same bound of three wait cycles. In the ``clk`` cycle
 in which the core copies the counter for an alias read, it also clears it. An
 event in that cycle is not in the value read and counts in the cleared
-counter, which therefore holds 0 or that cycle's increment afterwards. So the
-values of successive alias reads of one counter, plus one plain read at the
-end, add up to exactly the number of the counter's events since the core
-reset. A counter wraps at 2\ :sup:`32` as before.
+counter, which therefore holds 0 or that cycle's increment afterwards. A
+counter wraps at 2\ :sup:`32` as before.
 
 Writes to an alias complete with ``apb_slverr`` at 1 and change nothing, as
 for the counters. A clearing read of DECODED_BLOCKS does not change the
 numbering that COMMIT_BLOCK gives, which still counts decode starts from 0
 after the core reset.
 
-An APB reset abandons an open transfer. If that transfer was an alias read whose
-snapshot request had already been sent (from the ``pclk`` edge after its setup
-phase was sampled, or after its first wait cycle when an earlier request was
-still being answered), the core has cleared the counter and the value copied
-for the read never reaches software. Those events are lost from the sum of that
-counter. The register file then sets STATUS bit 2, which neither the APB reset
-nor any transfer other than a read of STATUS clears. A served read of STATUS
-returns the bit and clears it, and a core reset clears it too, since it clears
-the counters as well. Software that finds STATUS bit 2 at 1 knows that the sum
-of one counter since its last check misses the value of one abandoned clearing
-read. An abandoned plain counter read loses nothing and leaves the bit at 0.
+An alias read's snapshot request goes out at the edge that samples its setup
+phase, or later if an earlier request is still being answered. From then on
+the core clears the counter, and the value is lost if the read ends without
+being served. STATUS bit 2 records such a loss. It is set when an alias read
+whose request went out is abandoned by an APB reset, withdrawn by the
+requester, or refused by a core reset (``apb_slverr`` 1, ``apb_rdata`` 0). A
+served alias value is lost too, and bit 2 set, when the requester drops
+``apb_sel`` or ``apb_enable`` at the edge that would complete the transfer,
+with ``apb_ready`` already at 1. A plain counter read that ends unserved loses
+nothing and leaves the bit as it is.
+
+Only a served read of STATUS that returned bit 2 at 1 clears it. A read is
+served when its completing edge samples ``apb_sel``, ``apb_enable`` and
+``apb_ready`` at 1. A STATUS read whose setup phase was sampled but that is
+withdrawn or abandoned clears nothing, and no APB reset or other transfer
+changes the bit. A core reset clears bit 2 only when the register file has
+seen it at four successive ``pclk`` edges, which with ``j`` and ``k`` counted
+in ``pclk`` edges is edges ``j + 2`` to ``j + 5`` or longer (``k`` at least
+``j + 3``). No request goes out at those edges, and every copy, which the core
+makes within 6 ns of its request, is made before the core reset ends, so no
+lost read has removed an event that came after it. A shorter core reset
+leaves bit 2 as it is. After power-up, bit 2 is 0 once the register file has
+seen the core reset at four successive edges.
+
+With bit 2 at 0, the served alias reads of a counter plus one plain read at the
+end add up exactly to the counter's events since the core reset. With bit 2 at
+1, software knows that a value is missing from one of the sums since it last
+read the bit.
+
+The response is registered, which leaves one limit. When the requester drops
+``apb_sel`` in the cycle after the register file has registered ``apb_ready``
+for a read, ``apb_ready`` is 1 and ``apb_rdata`` holds the value for that one
+cycle. The requester ignores them, and for an alias read bit 2 is set.
 
 .. list-table::
    :header-rows: 1
 
    * - case (ECO 1)
      - outcome
-   * - an alias read while the core reset is asserted (STATUS bit 1)
+   * - an alias read while the register file sees the core reset (STATUS
+       bit 1)
      - completes in its first access cycle with ``apb_slverr`` at 1 and
-       ``apb_rdata`` 0, and clears nothing; the counters are 0 in reset
-   * - a core reset that starts while an alias read waits
-     - as for a counter read: it completes with ``apb_slverr`` at 1 and
-       ``apb_rdata`` 0 within four ``pclk`` edges of the first one that
-       samples ``rst_n`` at 0, or normally if the core's answer was already on
-       its way; the core reset clears every counter in either case, so no
-       event since the core reset is lost
+       ``apb_rdata`` 0. It sends no request and clears nothing, and the
+       counters are 0 in reset
+   * - a core reset that starts while an alias read waits, ``j`` counted in
+       ``pclk`` edges
+     - as for a counter read, the read ends by edge ``j + 3``, normally if
+       ``apb_ready`` was already registered for it at edge ``j + 1``, and
+       otherwise with ``apb_slverr`` at 1 and ``apb_rdata`` 0. If it is refused
+       after its request went out, STATUS bit 2 is set, and it clears again
+       only if the register file sees the core reset at four successive edges
    * - an alias read in the first cycle after the core reset ends
-     - served normally; it reads 0, or the events since the reset ended
+     - served normally. It reads 0, or the events since the reset ended
    * - an alias read in the first cycle after the APB reset ends
      - served normally, with the bound of the counter read after an APB reset
-       above; its value counts in the sum
-   * - an APB reset during an alias read, before its request was sent
+       above. Its value counts in the sum
+   * - an APB reset during an alias read, before its request went out
      - the transfer is abandoned and nothing is cleared
-   * - an APB reset during an alias read, after its request was sent
+   * - an APB reset during an alias read, after its request went out
      - the transfer is abandoned, the read's value is lost from the sum, and
        STATUS bit 2 is set
+   * - the requester withdraws a waiting alias read before its request went
+       out
+     - the read sends no request and never completes, and nothing is cleared
+   * - the requester withdraws a waiting alias read after its request went
+       out
+     - the read never completes, its value is lost from the sum, and STATUS
+       bit 2 is set
+   * - the requester drops ``apb_sel`` or ``apb_enable`` at the edge that
+       would complete a served alias read
+     - the value is lost from the sum, and STATUS bit 2 is set
+   * - a STATUS read that is withdrawn or abandoned after its setup phase was
+       sampled
+     - bit 2 stays as it is
+   * - a core reset that the register file sees at fewer than four successive
+       ``pclk`` edges
+     - bit 2 stays as it is
    * - a plain read and an alias read of the same counter, back to back
-     - each waits for its own snapshot; the alias read returns the plain
+     - each waits for its own snapshot. The alias read returns the plain
        read's value plus the events between the two copies, and the sum rule
        holds
    * - an alias read in the ``clk`` cycle in which that counter increments

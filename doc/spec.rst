@@ -594,14 +594,17 @@ the register file sees both resets, so that neither reset alone loses it.
 Whenever a core reset ends, the pclk side sends the committed set again, so the
 core never decodes with tables that software did not choose. The resend is
 complete within about six pclk periods, far less than the 512 cycles before the
-first block's decode start. A block decodes with the set in force at its decode start.
+first block's decode start. A block decodes with the set in force at its decode
+start.
 
 Counters cross by a snapshot handshake during which ``apb_ready`` is held low.
-A counter read during a core reset, or one whose handshake a core reset cuts,
-ends at once with ``apb_slverr``. In release 1.1 a clear flag travels beside
-the counter select as data qualified by the same request, and the core clears
-the selected counter in the cycle in which it copies it. Every crossing is a synchronizer or data
-qualified by one, bounded by ``set_max_delay`` of one core period.
+A counter read during a core reset is refused with ``apb_slverr``, and one
+whose handshake a core reset cuts ends with ``apb_slverr`` unless its answer
+was already registered. In release 1.1 a clear flag travels beside the counter
+select as data qualified by the same request, and the core clears the selected
+counter in the cycle in which it copies it. A clearing read whose copied value
+does not reach software sets STATUS bit 2. Every crossing is a synchronizer
+or data qualified by one, bounded by ``set_max_delay`` of one core period.
 
 Integrated clock gates (``ICGx1`` behind ``tpd_clock_gate``, test enable on
 ``scan_en``) sit on each bank's two macros, on the merge registers, and on the
