@@ -583,8 +583,9 @@ A core reset alone drops every block in flight, clears the counters and the
 output, returns the core's tables to the defaults, and ignores llr beats until
 it ends. An APB reset alone returns the staging registers to their defaults and
 leaves STATUS, COMMIT_BLOCK, the counters, the committed set and the core's
-tables as they are, so the core goes on decoding with the set it holds. The pclk domain holds a copy of the
-core reset, made by the same three-stage scheme from ``rst_n``.
+tables as they are, so the core goes on decoding with the set it holds. The
+pclk domain holds a copy of the core reset, made by the same three-stage scheme
+from ``rst_n``.
 
 Table writes go to staging registers in the pclk domain. A commit copies them
 to a committed set in the pclk domain and sends that set to the core in one
