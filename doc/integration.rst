@@ -122,12 +122,11 @@ point is the output buffer macro ``u_output.u_buffer.u_macro`` at
      - 1.24% (8.69 mV)
 
 The specification's limit of 3% per rail covers the block and the parent
-together, because their drops add. The block takes 2.2% of each rail, which
-leaves room above the measured figures for a heavier workload, and the parent
-0.8% of each rail from its supply to the V7 vias on the block's straps, which
-is 5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The sign-off holds
-the 3% of the specification, not the block's share, so the share rests on the
-figures of the table. The position of the
+together, because their drops add. The block's static drop target is 2.2% of
+each rail, and the sign-off's ``ir`` check holds it, since the limits in
+``signoff/tpd.limits.toml`` set ``ir_drop_pct = 2.2``. The parent keeps 0.8%
+of each rail from its supply to the V7 vias on the block's straps, which is
+5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The position of the
 parent's grid over the block matters little, because the two positions in the
 table differ by less than 0.03% of the supply. A parent grid with a wider
 pitch or narrower M8 straps needs a new analysis.
