@@ -4,7 +4,7 @@ name = "tpd-eco1"
 # the release's sources with ECO 1's patch, which make eco1-source writes
 design = "build/eco1/src/design.json"
 
-# the flat block has about 77,000 cells, so every tool gets three times its usual time
+# the flat block has about 69,000 cells, so every tool gets three times its usual time
 patience = 3
 
 [vars]
@@ -91,7 +91,7 @@ reason = "bit 7 of each byte is reserved in every writable register of the map"
 [frozen]
 start = "build/flow/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.block_count*", "u_regs.counter_clear*", "u_regs.clear_lost*", "_110542_", "_110547_", "_110581_", "_110591_"]
+except = ["u_regs.block_count*", "u_regs.counter_clear*", "u_regs.clear_lost*", "u_regs.clear_ready*", "u_regs.status_ready*", "u_regs.core_reset_seen*", "_110542_", "_110547_", "_110581_", "_110591_"]
 reason = "ECO 1 adds 34 registers for the clearing aliases and the block numbers of COMMIT_BLOCK, and removes four gates left without a load"
 
 # Size of the change, from the patch: 242 mapped cells with 34 flops, one of them
