@@ -605,42 +605,58 @@ flops.
 
 ``make eco1-views`` writes the views of release 1.1 into ``build/views/eco1``,
 with the same files and check as release 1.0's, and ``views/eco1`` holds the
-LEF abstract and the three Liberty views of run 14, whose database is routed
-with no violation. The LEF abstract equals release 1.0's. These 11 Liberty
-arcs move by more than 5 ps at SS, all of them at the APB and reset inputs,
-each figure the larger of its rise and fall values; ``pclk`` has 10 ns:
+LEF abstract and the three Liberty views of run 15, whose database is routed
+with no violation. The LEF abstract equals release 1.0's. These Liberty arcs
+move by more than 5 ps at SS, all of them at the APB and reset pins, each
+figure the larger of its rise and fall values; ``pclk`` has 10 ns:
 
-.. list-table:: Liberty arcs of release 1.1 against release 1.0, run 14
+.. list-table:: Liberty arcs of release 1.1 against release 1.0, run 15
    :header-rows: 1
 
    * - arc
      - SS, 1.0 to 1.1
      - FF, 1.0 to 1.1
    * - ``apb_addr[5]`` setup to ``pclk``
-     - 474.7 to 554.9 ps
-     - 255.6 to 299.9 ps
+     - 474.7 to 552.4 ps
+     - 255.6 to 298.5 ps
    * - ``apb_addr[4]`` setup to ``pclk``
-     - 503.3 to 578.1 ps
-     - 267.6 to 308.9 ps
+     - 503.3 to 572.7 ps
+     - 267.6 to 306.3 ps
    * - ``apb_addr[4]`` hold to ``pclk``
-     - -61.2 to -0.2 ps
-     - -29.2 to +9.5 ps
+     - -61.2 to +7.0 ps
+     - -29.2 to +13.0 ps
+   * - ``apb_sel`` setup to ``pclk``
+     - 449.2 to 464.2 ps
+     - 241.9 to 249.2 ps
+   * - ``apb_sel`` hold to ``pclk``
+     - -2.8 to +17.0 ps
+     - +6.1 to +16.9 ps
+   * - ``apb_enable`` setup to ``pclk``
+     - 438.5 to 447.6 ps
+     - 234.8 to 240.2 ps
+   * - ``apb_enable`` hold to ``pclk``
+     - -9.2 to +15.0 ps
+     - +2.0 to +15.8 ps
+   * - ``apb_addr[1]`` setup and hold to ``pclk``
+     - 439.7 to 449.0 ps, -36.3 to -42.9 ps
+     - 235.5 to 240.4 ps, -15.3 to -15.1 ps
+   * - ``apb_addr[10]`` setup to ``pclk``
+     - 394.6 to 399.9 ps
+     - 212.5 to 215.6 ps
    * - ``rst_n`` setup to ``pclk``
-     - 11.6 to 24.7 ps
-     - 4.9 to 10.9 ps
+     - 11.6 to 48.8 ps
+     - 4.9 to 21.5 ps
    * - ``rst_n`` setup to ``clk``
-     - -229.1 to -216.2 ps
-     - -153.6 to -147.8 ps
-   * - setup of ``apb_enable``, ``apb_addr[1]``, ``apb_addr[10]`` and
-       ``apb_addr[11]`` to ``pclk``
-     - 5.1 to 9.3 ps longer, at most 449.0 ps
-     - 2.9 to 4.9 ps longer, at most 240.4 ps
-   * - hold of ``apb_enable`` and ``apb_addr[1]`` to ``pclk``
-     - -9.2 to -14.6 ps, -36.3 to -44.0 ps
-     - +2.0 to -0.5 ps, -15.3 to -15.8 ps
+     - -229.1 to -192.0 ps
+     - -153.6 to -137.2 ps
+   * - ``apb_rdata[2]`` clock to output from ``pclk``, at the table's
+       smallest load
+     - 183.5 to 195.9 ps
+     - 99.8 to 107.0 ps
 
-The address bits 4 and 5 now also select the clearing aliases. The view
-check of run 14 gives a shortest clock-to-output of 406.1 ps slow and 246.6 ps
-fast from ``clk`` and 165.5 ps and 91.7 ps from ``pclk``, against release
-1.0's 406.1, 246.6, 165.2 and 91.5 ps.
+The address bits 4 and 5 now also select the clearing aliases, and
+``apb_sel`` and ``apb_enable`` also end a waiting read and mark a served one.
+The view check of run 15 gives a shortest clock-to-output of 407.1 ps slow
+and 247.2 ps fast from ``clk`` and 165.6 ps and 91.7 ps from ``pclk``,
+against release 1.0's 406.1, 246.6, 165.2 and 91.5 ps.
 

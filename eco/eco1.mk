@@ -27,7 +27,7 @@ eco1-synth: eco1-source
 # its placement, then the route of the nets that it changed
 ECO1_EDIT_READS = eco/eco1_edit.tcl eco/eco1_patch.sv flow/corners.tcl flow/wire_rc.tcl constraints/func.sdc
 ECO1_ROUTE_READS = eco/eco1_route.tcl flow/corners.tcl flow/wire_rc.tcl flow/routing.tcl constraints/func.sdc
-OPENROAD_ECO1 = env TPD_ROOT=$(CURDIR) TPD_BUILD=$(ECO1_BUILD) openroad -exit -no_init -no_splash -threads 8
+OPENROAD_ECO1 = env TPD_ROOT=$(CURDIR) TPD_BUILD=$(ECO1_BUILD) openroad -exit -no_init -no_splash -threads 12
 
 eco1: final eco1-synth
 	+@$(RUN_STAGE) eco1_edit --after final --reads "$(ECO1_EDIT_READS)" \

@@ -163,3 +163,12 @@ reports.
      - 0 (the changed nets only)
      - none from the router; none in sign-off's routing check or its DRC
      - 23,175 um2 (56%)
+   * - 15
+     - ECO 1 with the mended clearing reads on 43fd8bc
+     - ECO 1 mended, to GDS and views, with 13 of its sign-off checks; release 1.0 rebuilt on a new machine with 23 of its sign-off checks
+     - +4.05 ps extracted
+     - 0
+     - +2.21 ps extracted (FF)
+     - 0 (the changed nets only)
+     - none from the router; sign-off's routing and DRC checks not run
+     - not read

@@ -84,25 +84,25 @@ reason = "bit 7 of each byte is reserved in every writable register of the map"
 
 # The ECO starts from the release's final database and keeps its ports, pin shapes and
 # order, outline, placement and clock tree. The new registers are new sinks of the
-# clock trees: the 32 of block_count on the leaf nets of decoded_blocks, counter_clear
-# and clear_lost on the pclk leaf of counter_select. The four gates that fed only the
-# old path from the decoded-block count to COMMIT_BLOCK are removed. The fillers under
-# the new cells go too, which the placement check does not count.
+# clock trees: the 32 of block_count on the leaf nets of decoded_blocks, and the seven
+# of the clearing reads on the pclk leaves of the register file's flops that they
+# follow in scan chain 11. The four gates that fed only the old path from the
+# decoded-block count to COMMIT_BLOCK are removed. The fillers under the new cells go
+# too, which the placement check does not count.
 [frozen]
 start = "build/flow/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.block_count*", "u_regs.counter_clear*", "u_regs.clear_lost*", "u_regs.clear_ready*", "u_regs.status_ready*", "u_regs.core_reset_seen*", "_110542_", "_110547_", "_110581_", "_110591_"]
-reason = "ECO 1 adds 34 registers for the clearing aliases and the block numbers of COMMIT_BLOCK, and removes four gates left without a load"
+reason = "ECO 1 adds 39 registers for the clearing aliases, their lost-read flag and the block numbers of COMMIT_BLOCK, and removes four gates left without a load"
 
-# Size of the change, from the patch: 242 mapped cells with 34 flops, one of them
+# Size of the change, from the patch: 259 mapped cells with 39 flops, one gate of them
 # without a load and removed, an AND in front of the one counter bit whose reset is
-# merged deeper, 25 buffers for fanout and long nets and 2 for hold, so 270 cells. No
-# cell of the release moves. The nets routed again are the 396 whose pins change, the
-# 273 whose M1 or M2 wires cross the new cells, and the few that a marker of the
-# router names beside a new wire.
+# merged deeper, 21 buffers for fanout and long nets and 2 for hold, so 282 cells. No
+# cell of the release moves. The nets routed again are the 418 whose pins change and
+# those whose wires the detailed router moves beside the new ones.
 [[goal]]
 figure = "cells_added"
-max = 270
+max = 282
 
 [[goal]]
 figure = "cells_moved"

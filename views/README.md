@@ -18,10 +18,10 @@ the views' figures and how they were made.
 
 `eco1/` holds the same four files for release 1.1, which `make eco1-views`
 builds in `build/views/eco1` from the ECO's final database. They were copied
-there from the build of run 14, whose route ends with no violation. The LEF
+there from the build of run 15, whose route ends with no violation. The LEF
 abstract equals release 1.0's.
 
 The two timing groups of `rst_n` come out of `make views` in an order that
 depends on the machine, with equal values. The committed files have the
-order that the machine of run 14 writes, which for release 1.0 is the order
-of its release.
+order that the machines of runs 14 and 15 write, which for release 1.0 is the
+order of its release.
