@@ -172,3 +172,12 @@ reports.
      - 0 (the changed nets only)
      - none from the router; sign-off's routing and DRC checks not run
      - not read
+   * - 16
+     - ECO 1 with the mended clearing reads on 43fd8bc
+     - sign-off of run 15's databases: make signoff, SIGNOFF PASS on tpd and tpd-eco1, both own checks passed; both --release runs
+     - +4.05 ps extracted
+     - 0
+     - +2.21 ps extracted (FF)
+     - 0 (the changed nets only)
+     - none in sign-off's routing check or its DRC, on both databases
+     - not read
