@@ -124,7 +124,9 @@ point is the output buffer macro ``u_output.u_buffer.u_macro`` at
 The specification's limit of 3% per rail covers the block and the parent
 together, because their drops add. The block's static drop target is 2.2% of
 each rail, and the sign-off's ``ir`` check holds it, since the limits in
-``signoff/tpd.limits.toml`` set ``ir_drop_pct = 2.2``. The parent keeps 0.8%
+``signoff/tpd.limits.toml`` set ``ir_drop_pct = 2.2``. In the sign-off of run
+16 the check passed on the final databases of release 1.0 and release 1.1,
+which both read 1.91% on ``VDD`` and 1.69% on ``VSS``. The parent keeps 0.8%
 of each rail from its supply to the V7 vias on the block's straps, which is
 5.6 mV at 0.7 V and 5.0 mV at the slow corner's 0.63 V. The position of the
 parent's grid over the block matters little, because the two positions in the

@@ -49,7 +49,7 @@ run 10 pass no macro.
 | global route | no overflow | 0 on every layer | 10 |
 | detailed route and DRC | no violation | met; the router reported none, and the ECO stage mends the one M4 spacing that its full check found | 10 |
 | LVS | every pin on its net | met | 10 |
-| static IR drop | the block's share of the specification's 3%, at most 2.2% per rail, fed at the parent's M8 crossings and held by the sign-off's `ir` check | 1.91% on `VDD` and 1.69% on `VSS`, the `ir` check passed at 2.2% (run 15); the same in runs 09 and 10 | 15 |
+| static IR drop | the block's share of the specification's 3%, at most 2.2% per rail, fed at the parent's M8 crossings and held by the sign-off's `ir` check | 1.91% on `VDD` and 1.69% on `VSS`, the `ir` check passed at 2.2% (runs 15 and 16); the same in runs 09 and 10 | 16 |
 | power | | 89.2 mW at the specification's workload | 10 |
 | throughput | one block every 512 cycles | 512 | bench `+test=workload` |
 | latency, first beat in to first beat out | fixed, at most 1,700 | 1,600 in every run, spread 0 | bench, all runs |
@@ -139,33 +139,36 @@ the changed nets in a scratch session with the other nets held.
 | `build/flow/8_final.odb` | `signoff/tpd.toml` | tpd | release 1.0 |
 | `build/eco1/8_final.odb` | `signoff/tpd_eco1.toml` | tpd-eco1 | release 1.1: the ECO's database against the patched RTL, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, and goals on the size of the change |
 
-Run 15 (record in `runs/15_eco1_mend.rst`) built release 1.0 into an empty
-build folder on a new machine and ECO 1 with the mend of its clearing reads on
-it. Release 1.0's database came out as before (setup +4.08 ps at the final
-stage), and its views equal the committed ones byte for byte.
-The ECO's edit added 282 cells and gave 418 nets to route again, and its
-route ended with no violation from the router. A sign-off of the ECO with 13
-of its checks passed 12 of them; its `goals` check failed only on the three
-goals on the bench's figures, which that run, without the bench, did not
-measure, and the goals on the size of the change passed. Release 1.0's
-sign-off passed the 23 checks that ran before it was stopped, `ir` among them
-with the locked 2.2%. Neither configuration has a full sign-off run or a
-SIGNOFF PASS line of this build, `make signoff` did not run as one command,
-and `make eco1-check-own` did not run (see the record's last section).
+Release 1.1 is the design at commit 05afe63. Run 15 (record in
+`runs/15_eco1_mend.rst`) built release 1.0 into an empty build folder on this
+machine and ECO 1 with the mend of its clearing reads on it. The ECO's edit
+added 282 cells and gave 418 nets to route again, and its route ended with no
+violation from the router. Run 16 (record in `runs/16_eco1_signoff.rst`) ran
+`make signoff SIGNOFF_FLAGS=--record` at commit 05afe63 in that build folder,
+where every stage found its key unchanged. It ended "signoff: PASS, both
+sign-offs and the own checks of both final databases", with SIGNOFF PASS on
+tpd (30 checks passed) and on tpd-eco1 (31 passed), and `make check-own` and
+`make eco1-check-own` passing all six checks each. Both `--release` runs
+ended SIGNOFF PASS as well. Run 16 did not rebuild the stages from an empty
+folder.
 
 | target | specification | measured on the ECO's database | run |
 |---|---|---|---|
-| setup at SS, both modes, every corner | not negative | +4.05 ps (`slack`, `corners`) | 15 |
-| hold at FF, both modes | not negative | +2.21 ps | 15 |
-| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 15 |
-| structure, crossings, placement, grid, LVS, parasitics, electrical | pass | 7, 8, 4, 7, 7, 3 and 13 items, all passed | 15 |
-| bench on the patched RTL | 12 of 12 runs | design 14 of 14, bench 16 of 16 items | 15 |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 3 of 3 and 2 of 2 items passed, on the bench before its last step | 15 |
-| routing and DRC | no violation | none from the router; the sign-off's routing and DRC checks did not run | 15 |
-| static IR drop | at most 2.2% per rail | not run on the ECO's database; release 1.0's reads 1.91% on `VDD`, 1.69% on `VSS` | 15 |
-| frozen figures | cells_added at most 282, cells_moved 0, nets_rerouted at most 800 | 282, 0, 535 | 15 |
+| setup at SS, both modes, every corner | not negative | +4.05 ps | 16 |
+| hold at FF, both modes | not negative | +2.21 ps | 16 |
+| equivalence with the patched RTL's synthesis, and with the RTL | proved | equiv 6 of 6, rtl 6 of 6 | 16 |
+| routing and DRC | no violation | none from the router; the routing check found no open, short or rule violation on 77,797 nets, and the DRC deck passed on its 90 windows | 16 |
+| static IR drop | at most 2.2% per rail, held by the `ir` check | 1.91% on `VDD`, 1.69% on `VSS`, passed | 16 |
+| power | | 89.24 mW at the specification's workload | 16 |
+| bench on the patched RTL | 12 of 12 runs | 16 of 16 items, the `clear` run among them | 16 |
+| gatesim on both netlists | every run | 24 of 24 | 16 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 16 |
+| coverage | 90% of lines and branches | met | 16 |
+| fault: the counter event of the clearing cycle dropped | fails the bench | failed the `clear` run with 57 errors | 16 |
+| frozen figures | cells_added at most 282, cells_moved 0, nets_rerouted at most 800 | 282, 0, 535 | 16 |
+| clock tree of `clk` at SS | as release 1.0 | 430.5 ps insertion, 54.4 ps skew, macros 50.1 to 79.4 ps early | 16 |
 | views | LEF and Liberty at SS, TT and FF, checked | VIEWS PASS, the LEF equal to release 1.0's | 15 |
-| faults, gatesim, power, record, own checks | pass | not run | |
+| own checks | six of six | `make eco1-check-own` passed all six | 16 |
 
 CI runs the ECO's lock, design, bench and mutants on every landing. The
 ECO's LEF abstract and Liberty views in `views/eco1` are those of run 15, copied from its build, and the
@@ -321,13 +324,9 @@ release 1.1:
   the router's iteration reports names; whether the route stage added them
   after its last check there or never saw the supply landing is not settled.
   The ECO's router, in a new session, sees such landings as the DRC deck does.
-- Release 1.1 with the mend of its clearing reads has no full sign-off. Run
-  15 built it and passed the checks in the table above, but the ECO's
-  routing, DRC, IR, power, gatesim, fault, rebuilt and record checks, its own
-  checks and a full run of release 1.0's sign-off on this machine did not
-  run, and `make signoff` and the `--release` runs of both configurations
-  did not run as single commands. `runs/signoff.csv` still holds run 14's
-  figures for tpd-eco1, so its record check will need `--record`.
+- Release 1.1's sign-off and release runs (run 16) used run 15's build
+  folder, so no `make signoff` of release 1.1 has yet started from an empty
+  one. The DRC deck ran on its default draw of 90 of the die's 450 windows.
 - One change in the patched copy touches a run of release 1.0's bench: its
   `registers` run no longer lists 0x030 to 0x03C among the unmapped
   addresses. Release 1.0's own bench is unchanged.
