@@ -358,9 +358,10 @@ Counters
 A read of a counter register sends a snapshot request to the core, which copies
 that counter and answers. ``apb_ready`` stays 0 until the answer arrives, and
 it is 1 at the latest in the fourth access cycle, so a counter read waits at
-most three ``pclk`` cycles. A counter that increments in the cycle of the copy
-gives either value; the order is free. The clearing aliases fix that order
-(see `Clearing reads`_). Counter writes are ignored with ``apb_slverr``.
+most three ``pclk`` cycles. The last row of the table below gives the one
+exception, just after an APB reset. A counter that increments in the cycle of
+the copy gives either value; the order is free. The clearing aliases fix that
+order (see `Clearing reads`_). Counter writes are ignored with ``apb_slverr``.
 
 The bound follows from the two synchronizers. The request toggles at the
 ``pclk`` edge that samples the setup phase. The core takes it through two
@@ -403,11 +404,12 @@ counted before its last decision beat leaves.
      - the transfer is abandoned; the next transfer after the APB reset is
        served normally
    * - a counter read whose setup phase is sampled at edge ``k + 3`` after an
-       APB reset in which at most one edge sampled ``presetn`` at 0
-     - served, but it may wait four ``pclk`` cycles, or five after a pulse that
-       no edge sampled (``j = k``), because the reset returns the snapshot
-       request to 0 and the acknowledge from the core follows it only at edge
-       ``k + 3``, or ``k + 4`` after such a pulse
+       APB reset in which at most one edge sampled ``presetn`` at 0, or at
+       edge ``k + 4`` after a pulse that no edge sampled (``j = k``)
+     - served, but it may wait four ``pclk`` cycles, or five at edge ``k + 3``
+       after such a pulse, because the reset returns the snapshot request to 0
+       and the acknowledge from the core follows it only at edge ``k + 3``, or
+       ``k + 4`` after such a pulse
 
 Clearing reads
 ~~~~~~~~~~~~~~
@@ -415,11 +417,11 @@ Clearing reads
 The aliases CORRECTED_BITS_CLEAR, EMPTY_LISTS_CLEAR, DROPPED_BLOCKS_CLEAR and
 DECODED_BLOCKS_CLEAR (ECO 1) at address ``0x030 + 4k`` read counter ``k`` as
 the counter register at ``0x020 + 4k`` does, through the same snapshot
-handshake and within the same bound of three wait cycles. In the ``clk`` cycle
-in which the core copies the counter for an alias read, it also clears it. An
-event in that cycle is not in the value read and counts in the cleared
-counter, which therefore holds 0 or that cycle's increment afterwards. A
-counter wraps at 2\ :sup:`32` as before.
+handshake and with the waits that `Counters`_ gives, its last row included.
+In the ``clk`` cycle in which the core copies the counter for an alias read, it
+also clears it. An event in that cycle is not in the value read and counts in
+the cleared counter, which therefore holds 0 or that cycle's increment
+afterwards. A counter wraps at 2\ :sup:`32` as before.
 
 Writes to an alias complete with ``apb_slverr`` at 1 and change nothing, as
 for the counters. A clearing read of DECODED_BLOCKS does not change the

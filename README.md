@@ -327,6 +327,11 @@ release 1.1:
 - Release 1.1's sign-off and release runs (run 16) used run 15's build
   folder, so no `make signoff` of release 1.1 has yet started from an empty
   one. The DRC deck ran on its default draw of 90 of the die's 450 windows.
+- The bench checks the longer counter waits after an APB reset only for a
+  read set up at edge `k + 3` of a reset that one edge sampled. It drives no
+  counter read set up at edge `k + 3` or `k + 4` after a `presetn` pulse that
+  no `pclk` edge samples, so the five and four waits that the interface
+  document gives for those reads (section Counters) are checked by no run.
 - One change in the patched copy touches a run of release 1.0's bench: its
   `registers` run no longer lists 0x030 to 0x03C among the unmapped
   addresses. Release 1.0's own bench is unchanged.
